@@ -1,0 +1,341 @@
+Quitman-SME floorplan and clocking
+==================================
+
+The macro is a flat block with its long side east-west. The sample bus runs straight across it,
+from stage 1 in a band at the west edge to stage 2 in a band at the east edge. The four history
+macros stand beside stage 1 and the four correlation macros beside stage 2, each group as two
+columns whose pin edges face a shared logic channel. The estimator logic fills the middle, with the
+dither correlator and the profile SRAM along the north edge and the register file, port and control
+along the south edge. Every size below is derived from the estimate and is fixed again at RTL
+freeze from the synthesized count.
+
+Floorplan
+---------
+
+The picture is drawn to scale on the estimated outline of 176 by 110 um, at 2 um per character
+across and 5 um per line. The bus pins are marked ``>``.
+
+::
+
+                                            v obs_sample
+   +----------------------------------------------------------+---+------------------------+
+   |                                                          |   |                        |
+   |                      obs registers                       | P |                        |
+   |                      dither correlator                   |   |                        |
+   |                                                          |   |                        |
+   |                                                          |   |                        |
+   |    +---+    +---+                                        |   |                        |
+   |    |H1 |    |H3 |                                        |   |      +---+    +---+    |
+   |    |   |    |   |                                        +---+      |C1 |    |C3 |    |
+   >    |   |    |   |                                                   |   |    |   |    >
+   >    |   |    |   |     regen                                         |   |    |   |    >
+   > S1 |   | ch |   |     predictor tree, LMS weights                   |   | ch |   | S2 >
+   >    |   |    |   |     partial counters, dump sweep                  |   |    |   |    >
+   >    +---+    +---+                                                   +---+    +---+    >
+   >    |H0 |    |H2 |     ideal level, residual                         |C0 |    |C2 |    >
+   >    |   |    |   |                                                   |   |    |   |    >
+   >    |   |    |   |                                                   |   |    |   |    >
+   >    |   |    |   |                                                   |   |    |   |    >
+   |    |   |    |   |                                                   +---+    +---+    |
+   |    +---+    +---+     register file, reg_port, ctrl                                   |
+   |                                                                                       |
+   |                                                                                       |
+   +---------------------------------------------------------------------------------------+
+                                               ^ core_clk
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mark
+     - Contents
+   * - S1, S2
+     - bus stage 1 and stage 2, with the input and output buffers
+   * - H0 to H3
+     - ``fakeregfile_128x64``, history banks 0 (H0, H2) and 1 (H1, H3)
+   * - C0 to C3
+     - ``fakeregfile_64x64``, correlation banks 0 (C0, C2) and 1 (C1, C3)
+   * - P
+     - ``fakeram7_256x32``, profile
+   * - ch
+     - channel of the macro group, with the registers beside the macros, bank select and bypass
+
+The regions of logic are where the placer is expected to put each unit, and none is fenced.
+
+Stage budget
+------------
+
+.. list-table:: Core stage at SS, 0.63 V, 100 C (derived)
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1000
+   * - Setup uncertainty
+     - 30
+   * - Setup of the capturing flop (``SDFHx1``, RVT)
+     - 30
+   * - OCV on the clock paths that the two flops do not share
+     - 4
+   * - Clock-to-output of the launching flop (``SDFHx1``, RVT)
+     - 103
+   * - 5% OCV on clock-to-output, logic and wire
+     - 45
+   * - Logic and wire
+     - 788
+
+The logic and wire budget is (1000 - 30 - 30 - 4) / 1.05 - 103, or about 790 ps. A full-adder level
+costs 100 to 130 ps in RVT, so a stage holds six or seven levels. A macro output arrives about
+240 ps after the macro's clock (218 ps in the typical-only view, derated by 10%), so every macro
+read is registered beside its macro before any logic.
+
+.. list-table:: Port paths inside the macro (derived)
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Inside the budget
+   * - ``bus_in_*`` to stage 1
+     - (1000 - 400 - 30 - 30 - 30) / 1.05 = 486 ps
+     - input buffer, neutral-word select, wire
+   * - ``obs_sample`` to its register
+     - (1000 - 550 - 30 - 30 - 30) / 1.05 = 343 ps
+     - input buffer, wire
+   * - stage 2 to ``bus_out_*``
+     - (1000 - 500 - 30 - 30) / 1.05 - 103 = 316 ps
+     - output buffer, wire
+   * - ``reg_*`` inputs to the port registers
+     - (4000 - 1600 - 30 - 30 - 30) / 1.05 = 2200 ps
+     - input buffer, wire
+   * - port registers to ``reg_ack``, ``reg_rdata``
+     - (4000 - 1600 - 30 - 30) / 1.05 - 103 = 2126 ps
+     - output buffer, wire
+
+Each budget keeps 30 ps for the setup uncertainty, 30 ps for the setup of a capturing flop,
+and 30 ps for the offset of the port register's clock from the mean arrival, which is the tree's
+target. The minimum input delay is 0, so an input path must also be longer than that offset plus
+the hold uncertainty and the flop's hold at FF. The stage 1 and observation registers are
+therefore aimed at the early side of the mean, which costs setup that these paths have to spare
+and avoids hold buffers on 286 inputs.
+
+Core area
+---------
+
+The core is sized from the standard cells with every flop counted as a scan flop, because the flops
+are swapped for ``SDFHx1`` (0.3645 um2) after synthesis, and from the nine macros:
+
+    A_core = (A_synth + sum over flops of (0.3645 - A_flop) + A_macros) / 0.52
+
+where A_flop is the area of the synthesized flop (0.2916 um2 for ``DFFHQNx1``). The outline keeps
+1.6 to 1, so W = sqrt(1.6 A_core) and H = W / 1.6, snapped to the rows (0.27 um) and sites
+(0.054 um).
+
+On the estimate of about 43,000 cells at LAGS = 32, the cells take about 7,630 um2 with the scan
+flops in, and the macros take 2,411 um2. A_core is then about 19,300 um2, or 176 by 110 um. The
+standard cells fill about 45% of the core outside the macros, and taps, the clock tree and repair
+come on top of the 52%. The outline is fixed at RTL freeze by the same formula from the synthesized
+count.
+
+Macros
+------
+
+.. list-table:: Macros, from their LEF views
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Signal pins
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 280.9
+     - 210, west edge, M4
+   * - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.0
+     - 234.1
+     - 208, west edge, M4
+   * - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 351.1
+     - 75, west edge, M4
+
+The nine macros take 2,411 um2, 12.5% of the core. Each obstructs M1 to M4 and has its supply on
+horizontal M4 bars across its width.
+
+.. list-table:: Macro placement on the estimated outline (derived)
+   :header-rows: 1
+
+   * - Macros
+     - x (um)
+     - y (um)
+     - Orientation
+   * - H0, H1 (bits 63:0)
+     - 10.00 to 18.36
+     - 13.4 to 47.0 and 47.0 to 80.6
+     - MY, pins east
+   * - H2, H3 (bits 127:64)
+     - 28.36 to 36.72
+     - as H0, H1
+     - R0, pins west
+   * - C0, C1 (bits 63:0)
+     - 139.28 to 147.64
+     - 19.0 to 47.0 and 47.0 to 75.0
+     - MY, pins east
+   * - C2, C3 (bits 127:64)
+     - 157.64 to 166.00
+     - as C0, C1
+     - R0, pins west
+   * - P
+     - 118.00 to 126.36
+     - 68.0 to 110.0
+     - R0, pins west
+
+Each bank is the pair of macros that face each other across a 10 um channel, so a 128-bit word is
+gathered in one place. The history column is 67.2 um and the correlation column 56.0 um of the
+110 um height, and both are centred on the bus band. The profile SRAM stands flush with the north
+edge and clears the bus band by 1 um, with its pins toward the dither correlator. The script places
+the macros by role, snapped to the row grid, and the coordinates scale with the outline.
+
+Pins
+----
+
+.. list-table:: Pins per edge (derived)
+   :header-rows: 1
+
+   * - Edge
+     - Length
+     - Pins
+     - Layer
+     - Pitch
+     - Span
+   * - West
+     - 110 um
+     - 272
+     - M4
+     - 0.144 um (three tracks)
+     - 39.2 um, y 27.4 to 66.6
+   * - East
+     - 110 um
+     - 272
+     - M4
+     - 0.144 um
+     - 39.2 um, y 27.4 to 66.6
+   * - North
+     - 176 um
+     - 14
+     - M5
+     - 0.144 um
+     - 2.0 um, near x 80
+   * - South
+     - 176 um
+     - 101
+     - M5
+     - 0.144 um
+     - 14.5 um, with 2 um clear on each side of ``core_clk`` at x 88
+
+The south edge holds 4 clock and reset pins, 79 register port pins and 18 scan pins. The M4 and M5
+track pitch is 0.048 um, so a bus edge has 2,291 tracks and its 272 pins could sit in 13.1 um. At
+three tracks they take 36% of the edge, which leaves the router room to turn each bit into its
+flop. The bus span is centred 8 um below the middle of the edge, so that the profile SRAM stays
+clear of it. Each sample's 16 bits are followed by its dither flag, from sample 0 at the south end,
+and the east edge repeats the west edge's order.
+
+Bus band
+--------
+
+M1 to M4 are blocked over the macros, and M6 is the only horizontal signal layer above them, so
+the bus crosses the two macro groups on M6. The 272 bits need 17.4 um of M6 tracks at the 0.064 um
+pitch. The M6 supply straps take about a sixth of the tracks, and the bus is planned at 60% of the
+rest, which gives 35 um. A band of 40 um (y 27 to 67) is reserved on M6 over both groups, the same
+as the pin span, so that the bus runs straight. Between the groups the bus runs on M4 or M6.
+
+An unbuffered M4 wire across the full 176 um has an Elmore delay of about 60 ps (20 ohm and
+0.19 fF per um), so the crossing in its stage is limited by its drivers rather than its wire. Its
+repeaters stand in the middle of the core, since no cell can stand over a macro group, and a group's
+26.7 um over M6 needs none.
+
+Power grid
+----------
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+     - Width (um)
+     - Pair pitch (um)
+   * - M1, M2
+     - horizontal
+     - rails on the row boundaries
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - straps, continued over the macros to their M4 bars
+     - 0.12
+     - 2.16
+   * - M6
+     - horizontal
+     - straps
+     - 0.288
+     - 4.32
+   * - M7
+     - vertical
+     - one pair under each M9 pair, joining M6 to M8
+     - 0.544
+     - 21.6
+   * - M8
+     - horizontal
+     - mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical
+     - mesh and supply pins
+     - 1.6
+     - 21.6
+
+Eight M9 pairs cross the 176 um width, so no point of the core is more than 11 um from a supply pin.
+The sparse M7 straps take 5% of M7, which stays a signal layer. The vias from M6 to M7 use a cut
+pitch of 0.078 um and those from M8 to M9 one of 0.114 um, to meet the via spacing rules of the
+deck.
+
+The static drop of 3% per rail is shared with the chip level, since the two drops add. The macro's
+share is 1.5%, from its M9 straps to any cell, which is 10.5 mV at the 0.70 V of the typical
+corner. The check feeds the grid over all M9 straps and takes the cells' power from the workload.
+The SRAMs are taken at 1.5, 1.0 and 0.8 mW, so the history group draws 6.0 mW (8.6 mA at 0.70 V)
+and the correlation group 4.0 mW (5.7 mA), through the M5 straps over each macro.
+
+Clock tree
+----------
+
+``core_clk`` enters at the centre of the south edge (x 88). The trunk runs north to the middle of
+the core and branches west and east in mirror image, so that stage 1 (x 5) and stage 2 (x 171),
+both 83 um from the pin, are reached by branches of equal length and depth. The 558 port registers
+(272 in each bus stage and 14 for the observation) are not behind clock gates and hang on leaves of
+the same depth as the centre's.
+
+Port budgets count from the mean arrival over the registers of each clock. The sign-off bar for a
+port register is 5% of the period with a floor of 30 ps, which is 50 ps for ``core_clk``, 200 ps
+for ``cfg_clk`` and 500 ps in scan shift. The tree is planned to hold the ``core_clk`` port
+registers within 30 ps of the mean at every corner. The gated branches for the weights, counters,
+boundary copies and dither accumulators are balanced by the tree builder, and their skew is checked
+after the tree is built, since a shift of the mean moves all port registers against it.
+
+The SRAM clock pins are taken off the clock net before the tree is built and connected afterwards
+to a tap of the register tree that arrives about 40 ps before the registers that launch into them.
+The macros' 50 ps hold, taken as 55 ps for the typical-only view, plus the 8 ps hold uncertainty,
+less the 41 ps clock-to-output of an ``SDFHx1`` at FF with its early derate, needs 22 ps of such
+skew (derived). The rest covers the OCV of the clock paths that the macro and its launching
+registers do not share. The setup of the macro inputs loses those 40 ps from a budget of about
+790 ps, and the macro outputs gain them.
+
+``cfg_clk`` enters on the south edge west of ``core_clk`` and drives a separate small tree in the
+south band, whose port registers lie well within their 200 ps bar. In scan shift both clocks come
+from one tester clock, and the lockup latch in chain 7 covers the skew between the two trees. Clock
+slew at the register pins is held to 60 ps at the typical corner.

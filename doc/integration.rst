@@ -1,0 +1,261 @@
+Quitman-SME integration notes
+=============================
+
+Quitman-SME sits on the sample bus between the upconverter and one RF DAC. The bus enters on the
+west edge and leaves on the east edge two core cycles later. The decimated observation enters on
+the north edge, and the register port, clocks, resets and scan ports are on the south edge. A
+transceiver carries eight copies, one per transmit DAC.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position
+   * - West
+     - ``bus_in_sample``, ``bus_in_dither``
+     - 272
+     - M4
+     - a span of 39.2 um, 27.4 to 66.6 um above the south edge of the core
+   * - East
+     - ``bus_out_sample``, ``bus_out_dither``
+     - 272
+     - M4
+     - the same span as the west edge
+   * - North
+     - ``obs_sample``
+     - 14
+     - M5
+     - west of the middle, above the dither correlator
+   * - South
+     - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*``, ``scan_*``
+     - 101
+     - M5
+     - ``core_clk`` at the centre, the register port and ``cfg_*`` west of it, ``core_rst_n``
+       and ``scan_*`` east of it
+
+On both bus edges the pins run from south to north in order of sample, each sample as its bits 0
+to 15 followed by its dither flag. Bit k of ``bus_out_*`` therefore lies at the same height as bit
+k of ``bus_in_*``, and the chip can route the bus straight through. The outline is 176 by 110 um on
+the estimate and is fixed at RTL freeze, as the Quitman-SME floorplan and clocking document
+derives.
+
+Clocks
+------
+
+``core_clk`` is 1.0 GHz, the DAC's 16 GS/s clock divided by 16. ``bus_in_*``, ``obs_sample`` and
+``bus_out_*`` are synchronous to it and have no synchronizer, so the upconverter's output register,
+the decimator's output register and the DAC's word register must be clocked from the same divided
+clock as the macro.
+
+The chip defines that clock at the divider output as a generated clock of the DAC's 16 GHz clock
+(divide by 16), with the macro's ``core_clk`` pin in its fan-out. If the DAC loads a word on a
+phase of its 16 GHz clock other than the divider's edge, that phase must reach the macro as its
+``core_clk``, or be declared as a generated clock with its edge shift at the DAC's word register.
+Only then is the 500 ps output budget timed against the edge that actually loads the word. The
+same holds for the upconverter and the decimator.
+
+``core_clk`` must run while ``core_rst_n`` is low, because the bus stages take the neutral word and
+every other flop takes its reset on clock edges. The divider that makes ``core_clk`` must not be
+held by ``core_rst_n``.
+
+``cfg_clk`` clocks the register port and is asynchronous to ``core_clk``. No phase or frequency
+relation is assumed, and the crossings go through two-flop synchronizers. ``cfg_clk`` may run at
+any frequency up to 250 MHz, and a slower clock only lengthens the register accesses.
+
+Port budgets
+------------
+
+The budgets are the specification's limits. Each is counted from the mean arrival of its clock at
+the macro's registers. The Liberty views of the routed macro give their arcs from the clock pins,
+insertion delay included, so the chip times these ports from the views alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the macro
+     - Register inside
+   * - ``bus_in_*``
+     - ``core_clk``
+     - input, 400 ps, minimum 0
+     - stage 1, west band
+   * - ``obs_sample``
+     - ``core_clk``
+     - input, 550 ps, minimum 0
+     - observation register at the north edge
+   * - ``bus_out_*``
+     - ``core_clk``
+     - output, 500 ps, minimum 0
+     - stage 2, east band
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - input, 1.6 ns, minimum 0
+     - port registers, south band
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - output, 1.6 ns, minimum 0
+     - port registers, south band
+   * - every port in scan shift
+     - tester clock
+     - input and output, 3.0 ns
+     - chain heads and tails
+
+An input delay of 400 ps means that the chip's path to the pin, clock-to-output of its launching
+register included, ends at most 400 ps after the mean arrival, and the minimum of 0 means that the
+pin changes no earlier than that arrival. An output delay of 500 ps leaves the chip 500 ps before
+the next edge for its wire and the setup of its capturing register. With the minimum of 0, the hold
+of that register must be covered by the chip's paths.
+
+At each corner the registers on port paths are clocked within the sign-off bar of the mean
+arrival, which is 5% of the period with a floor of 30 ps. That is 50 ps for ``core_clk`` and
+200 ps for ``cfg_clk``. The clock tree aims at 30 ps for the ``core_clk`` ports.
+
+Drivers and loads
+-----------------
+
+Each input, the clocks included, is timed as driven by a ``BUFx2_ASAP7_75t_R``, and each output as
+loaded with 5 fF. The chip must drive each input at least as strongly from close to the pin, and
+keep each output's load within 5 fF, which is about 25 um of wire and one input pin. The DAC
+interface therefore needs a register or buffer beside the east edge, and the last buffer of the
+chip's ``core_clk`` tree must sit beside the clock pin.
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the macro's vertical M9 straps, which run over its full height. There are eight
+pairs of VDD and VSS straps, 1.6 um wide, at a pitch of 21.6 um, and the chip must connect each of
+them. The macro uses M1 to M7 for signals and M8 and M9 for its grid, so no chip wiring crosses it.
+
+The static drop is limited to 3% of the supply per rail, from the bump to any cell. Because the
+drops of the two levels add, the limit is split equally. The macro takes 1.5% from its M9 straps to
+any cell, and the chip takes 1.5% from the bumps to the macro's M9 straps. The macro's sign-off
+feeds the grid over all its M9 straps at once, which is valid only if the chip keeps all straps of
+all copies within its share. At the 0.70 V of the typical corner, at which the drop is analysed,
+each share is 10.5 mV.
+
+The current is that of the sign-off workload, with the SRAMs taken at 1.5 mW for each 128x64 macro,
+1.0 mW for each 64x64 macro and 0.8 mW for the 256x32 macro, 10.8 mW in all.
+
+Resets and the DAC
+------------------
+
+``core_rst_n`` resets the macro and the DAC's segment selector together. The selector must follow
+the DAC model of the Quitman-SME specification (section DAC model), and must take every word on
+``bus_out_*`` from the time it leaves reset, without dropping or repeating one. The macro keeps a
+replica of the selector's pointer, and the two agree only while both have seen the same words
+since reset.
+
+While the macro's synchronized reset is asserted, and for 16 cycles after its release, the bus
+stages carry the neutral word in place of the upconverter's words (Quitman-SME specification,
+section Sample bus). ``bus_out_*`` therefore carries only neutral words until at least 18 cycles
+after ``core_rst_n`` rises. The DAC's selector must leave reset within 16 cycles of that rising
+edge. The upconverter's words in that time are dropped.
+
+A selector that leaves reset later ignores words that the replica has counted. The two pointers
+then differ by the sum of those words' codes modulo 63, and the regressors are formed for the wrong
+segments. The weights converge to the errors of other segments, or to nothing useful, and the macro
+cannot detect it. The same happens when the DAC or the macro is reset alone, or when a word is
+dropped or repeated between the macro and the selector. Only a core reset that meets these rules
+realigns the pointers.
+
+The neutral word alternates codes 32 and 31, so during reset the DAC output carries a tone at 8 GHz
+of about -36 dBFS. Where that tone matters, the transmit path should stay muted until the first
+words from the upconverter have reached the DAC.
+
+Both resets are asynchronous at their pins and can be asserted at any time. Each must stay low for
+at least 16 ``core_clk`` cycles and 4 ``cfg_clk`` cycles with both clocks running, so that the
+other domain's synchronizer sees it. A core reset clears the registers, so firmware must write its
+configuration again. The effect of each reset alone is given in the Quitman-SME specification,
+section Register port and clocks.
+
+Register port use
+-----------------
+
+The handshake is given in the Quitman-SME interface, section Register port, and the addresses and
+fields below are those of its register table.
+
+Start-up
+~~~~~~~~
+
+#. Release both resets, in either order.
+#. Read ID, which returns 0x51534D01, and PARAMS, which gives LAGS, K and SETTLE.
+#. Write STEP and OFFSET where the DAC's segment step and offset differ from the reset values.
+
+Delay search
+~~~~~~~~~~~~
+
+#. Write PHASE with the position within a word of the sample that the observation ADC takes.
+#. Write 2 (SEARCH) to CONTROL.MODE.
+#. Read STATUS until SEARCHES has advanced and the engine mode reads 0.
+#. Read PROFILE[0] to PROFILE[255] and take the lag L whose entry has the largest magnitude.
+
+A search takes P (16 + LAGS + 2^PASS_LOG2) + LAGS core cycles, with P = ceil(256 / LAGS). At
+LAGS = 32 and the reset value of PASS_LOG2 this is 524,704 cycles, about 525 us. Where the observed
+position is not known, the search is repeated for each of the 16 values of PHASE, and the phase and
+lag with the largest peak are kept. A wrong PHASE gives no clear peak as long as the dither is
+uncorrelated between samples.
+
+Tracking
+~~~~~~~~
+
+#. Write L to LAG, then 1 (TRACK) to CONTROL.MODE.
+#. After the settle time the engine uses one sample per cycle. Each window of 2^WINDOW_LOG2
+   samples (about 1.05 ms at the reset value) ends with a bank swap, after which STATUS.WINDOWS
+   advances and the held bank is valid.
+#. Read WEIGHT[i] at any time for the current estimate of error term i, in observation LSBs.
+
+Window readout
+~~~~~~~~~~~~~~
+
+#. Read STATUS and keep WINDOWS.
+#. Read ACC[0] to ACC[125].
+#. Read STATUS again. If WINDOWS is unchanged, the 126 values come from one window. Otherwise the
+   readout is repeated.
+
+Issued back to back, a readout takes at most about 8 us at 250 MHz, which is 126 reads of about 4
+``cfg_clk`` cycles and up to 48 core cycles each. Because WINDOWS wraps at 256, the check holds
+only if a readout lasts fewer than 256 windows, which is 16 us at the shortest window
+(WINDOW_LOG2 = 6).
+
+Scan
+----
+
+The macro has full scan in eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Each chain holds
+about an eighth of the flops, so the shift length follows from the synthesized count at RTL freeze.
+Chain 7 starts with the ``cfg_clk`` flops, followed by a lockup latch and ``core_clk`` flops.
+
+In shift, ``scan_mode`` and ``scan_en`` are 1, and ``core_clk`` and ``cfg_clk`` are both driven from
+one tester clock at 100 MHz, which the chip selects in place of the DAC's divider and the register
+master's clock. ``scan_mode`` also takes the reset synchronizers out of the path, so the tester
+drives ``core_rst_n`` and ``cfg_rst_n`` directly. Capture pulses come from the same tester clock,
+with ``scan_en`` at 0 and ``scan_mode`` at 1, at no more than the shift rate, because capture is not
+timed as a separate mode.
+
+In functional operation ``scan_mode`` and ``scan_en`` must be held at 0. ``scan_in`` can be tied to
+0 and ``scan_out`` left open.
+
+The nine SRAMs, the reset synchronizers and the two-flop synchronizers of the crossings are not on
+the chains. The SRAMs are exercised only by functional use, such as a search followed by a readout
+of the profile.
+
+Eight copies per transceiver
+----------------------------
+
+A transceiver places one copy beside each of its eight DACs. Each copy has a ``core_clk`` from its
+DAC's divider, a ``core_rst_n`` shared with that DAC's selector, a register port and eight scan
+chains. ``cfg_clk`` and ``cfg_rst_n`` can be shared by all copies. The 12-bit address space belongs
+to one copy, so the chip's register bus selects the copy, and ID reads the same in each. The
+copies' core clocks need no phase relation to one another, and the IR share above applies to each
+copy.
+
+A copy may be placed in any orientation that keeps its long side east-west (R0, MX, MY or R180).
+MY takes the bus in on the east edge, and MX puts the register port on the north edge. A rotation
+by 90 degrees is not allowed, because it would turn the pin layers and the M9 straps across the
+chip's routing directions.

@@ -1,0 +1,24 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_out
+);
+
+  logic first;
+  logic second;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      second <= first;
+    end
+  end
+
+  // the tester drives the reset pin directly in scan
+  assign rst_out = scan_mode ? ~rst_n_in : ~second;
+
+endmodule
