@@ -143,7 +143,7 @@ transfer. The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable fro
 the transfer, and may keep ``reg_req`` high to start the next request in the cycle after it.
 ``reg_ack`` is high for exactly one cycle per transfer, and ``reg_rdata`` is valid in that cycle
 (0 for a write). ``reg_ack`` stays low while either domain is in reset. A register access takes
-about 4 ``cfg_clk`` cycles plus the core's own wait, which is at most 48 core cycles for an
+5 to 6 ``cfg_clk`` cycles plus the core's own wait, which is at most 48 core cycles for an
 accumulator and LAGS core cycles for the profile.
 
 Registers

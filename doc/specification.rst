@@ -319,7 +319,8 @@ synchronous reset, because the ASAP7 scan flops have no reset pin.
        core-side register. The port side sees the core's reset through its own synchronizer, holds
        ``reg_ack`` low while it lasts and keeps a request that is waiting. When the reset ends, the
        port issues that request again with a new tag, so an acknowledgement from before the reset
-       is never taken. The request is then carried out against the reset registers.
+       is never taken. The request is then carried out against the reset registers. A write
+       that reached the core before the reset is carried out a second time.
    * - ``cfg_rst_n`` alone
      - Clears the port side and drops a transfer in flight. The engine runs on. The core sees the
        configuration reset through its own synchronizer, cancels any pending request (a read
@@ -327,6 +328,13 @@ synchronous reset, because the ASAP7 scan flops have no reset pin.
        port starts no request after the reset until it has seen the core's synchronized view of
        the reset released and the acknowledgement low. A write that the core had already carried
        out stays done, and one that it had not yet seen is lost.
+
+After either reset the core side stays blocked until it has seen the request low in two
+consecutive samples, so a request raised before the reset and still inside the synchronizer is
+never carried out. The port starts its first request only after it has seen the core side
+unblocked, with no cancel, no core reset and no acknowledgement, in two consecutive samples. The
+blocked flag, the cancel and the core reset cross to the port through one synchronizer. These
+rules hold at any ratio of the two clocks.
 
 ``reg_ack`` is low while either domain is in reset as the port sees it, so no transfer is accepted
 while the logic behind the port is in reset. The first access after either reset completes

@@ -65,6 +65,8 @@ module reg_file #(
   // address decode
   logic write_strobe;
   logic read_strobe;
+  logic local_first;
+  logic local_read;
   logic weight_space;
   logic acc_space;
   logic profile_space;
@@ -75,28 +77,16 @@ module reg_file #(
   assign acc_space = (req_addr[11:8] == 4'h2) && (req_addr[7:0] < 8'(WEIGHTS));
   assign profile_space = (req_addr[11:8] == 4'h4);
 
-  // write value clamps
+  // written values
+  logic [4:0] length_field;
   logic [1:0] mode_written;
   logic [4:0] window_written;
   logic [4:0] pass_written;
 
+  assign length_field = req_wdata[4:0];
   assign mode_written = (req_wdata[1:0] == 2'd3) ? 2'd0 : req_wdata[1:0];
-
-  always_comb begin
-    window_written = req_wdata[4:0];
-    if (req_wdata[4:0] < 5'd6)
-      window_written = 5'd6;
-    else if (req_wdata[4:0] > 5'd20)
-      window_written = 5'd20;
-  end
-
-  always_comb begin
-    pass_written = req_wdata[4:0];
-    if (req_wdata[4:0] < 5'd4)
-      pass_written = 5'd4;
-    else if (req_wdata[4:0] > 5'd16)
-      pass_written = 5'd16;
-  end
+  assign window_written = (length_field < 5'd6) ? 5'd6 : (length_field > 5'd20) ? 5'd20 : length_field;
+  assign pass_written = (length_field < 5'd4) ? 5'd4 : (length_field > 5'd16) ? 5'd16 : length_field;
 
   // configuration registers
   logic config_clk;
@@ -155,7 +145,8 @@ module reg_file #(
       weight_wr_en <= write_strobe & weight_space;
   end
 
-  // weight read, first level of the select
+  // weight read, decoded select then first level of the mux
+  logic [31:0] weight_select;
   logic [14:0] weight_group [GROUPS];
   logic [14:0] weight_stage [GROUPS];
   logic        stage_clk;
@@ -165,33 +156,37 @@ module reg_file #(
       weight_group[g] = '0;
       for (int j = 0; j < GROUP_SIZE; j++) begin
         if (g * GROUP_SIZE + j < WEIGHTS)
-          weight_group[g] = weight_group[g]
-                            | (weights[(g * GROUP_SIZE + j) * 15 +: 15] & {15{req_addr[4:0] == 5'(j)}});
+          weight_group[g] = weight_group[g] | (weights[(g * GROUP_SIZE + j) * 15 +: 15] & {15{weight_select[j]}});
       end
     end
   end
 
   clock_gate stage_gate (
     .clk         (core_clk),
-    .enable      (read_strobe | core_rst),
+    .enable      (read_strobe | local_first | core_rst),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      if (core_rst)
+    if (core_rst) begin
+      weight_select <= '0;
+      for (int g = 0; g < GROUPS; g++)
         weight_stage[g] <= '0;
-      else
+    end else begin
+      weight_select <= 32'd1 << req_addr[4:0];
+      for (int g = 0; g < GROUPS; g++)
         weight_stage[g] <= weight_group[g];
     end
   end
 
-  // local read data, one cycle after the request
+  // local read data, two cycles after the request
   logic [14:0] weight_selected;
+  logic [31:0] weight_extended;
   logic [31:0] local_data;
 
   assign weight_selected = weight_stage[req_addr[6:5]];
+  assign weight_extended = {{17{weight_selected[14]}}, weight_selected};
 
   always_comb begin
     local_data = '0;
@@ -210,11 +205,10 @@ module reg_file #(
       default:          local_data = '0;
     endcase
     if (weight_space)
-      local_data = {{17{weight_selected[14]}}, weight_selected};
+      local_data = weight_extended;
   end
 
   // read sequencing
-  logic local_read;
   logic acc_done;
   logic prof_done;
   logic respond;
@@ -228,12 +222,14 @@ module reg_file #(
 
   always_ff @(posedge core_clk) begin
     if (core_rst || req_cancel) begin
+      local_first <= 1'b0;
       local_read <= 1'b0;
       acc_rd_req <= 1'b0;
       prof_rd_req <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
-      local_read <= read_strobe & ~acc_space & ~profile_space;
+      local_first <= read_strobe & ~acc_space & ~profile_space;
+      local_read <= local_first;
       rsp_valid <= respond;
 
       if (read_strobe && acc_space)

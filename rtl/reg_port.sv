@@ -76,7 +76,7 @@ module reg_port (
     .q   (request_seen)
   );
 
-  // the tag is only ever changed while answer is low, so the pair never shows a mixed state
+  // the tag changes only while answer is low, so the pair is never seen mixed
   sync_2ff #(.WIDTH(2)) answer_sync (
     .clk (cfg_clk),
     .d   ({answer_tag, answer}),
@@ -84,7 +84,7 @@ module reg_port (
   );
 
   // blocked is set at the first core edge of either reset, so together with the two reset
-  // views it covers the whole time from the reset until the core is ready, at any clock ratio
+  // views it stays visible from the reset until the core is ready, at any clock ratio
   sync_2ff #(.WIDTH(3)) blocked_sync (
     .clk (cfg_clk),
     .d   ({blocked, req_cancel, core_rst}),
@@ -104,7 +104,7 @@ module reg_port (
   assign take = request & answer_seen & (answer_tag_seen == request_tag);
   assign stale = request & answer_seen & (answer_tag_seen != request_tag);
 
-  // the resets mask the acknowledgement within the cycle in which they assert
+  // mask the acknowledgement as soon as a reset asserts, so no transfer completes into a reset
   assign reg_ack = ack_cycle & ~port_reset;
 
   always_ff @(posedge cfg_clk) begin
@@ -116,19 +116,19 @@ module reg_port (
       reg_rdata <= '0;
     end else if (core_rst_cfg) begin
       // the master still holds a waiting request, or one whose acknowledgement was masked,
-      // so it is taken up again with a new tag after the reset
+      // so it is issued again with a new tag after the reset
       request <= 1'b0;
       linked <= 1'b0;
       ack_cycle <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      // after either reset the core must be seen free twice before the first start, because
-      // the first sample may have been taken right at the reset
+      // see the core free at two samples before the first start after a reset, because the
+      // first sample may have been taken right at the reset
       linked <= linked | core_free;
       ack_cycle <= take;
       reg_rdata <= take ? answer_data : '0;
 
-      // a stale answer withdraws the request, which is then issued again with a new tag
+      // withdraw on a stale answer and issue again with a new tag, so it cannot hold the handshake
       if (start) begin
         request <= 1'b1;
         request_tag <= ~request_tag;
@@ -157,8 +157,8 @@ module reg_port (
   assign accept = ~blocked & ~busy & ~answer & request_seen;
   assign respond = busy & rsp_valid;
 
-  // after a reset on either side, wait for two low samples of the request so that one raised
-  // before the reset and still inside the synchronizer is never taken up
+  // after a reset on either side, wait for two low samples of the request, so that one raised
+  // before the reset and still inside the synchronizer is never carried out
   always_ff @(posedge core_clk) begin
     if (core_rst || req_cancel) begin
       blocked <= 1'b1;
