@@ -40,7 +40,16 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers +cfg_drift_ppm=1300",
+      "+test=memories +cfg_drift_ppm=-900 +cfg_offset_ns=2.71",
+      "+test=dac_reset +cfg_drift_ppm=1300",
+      "+test=resets +cfg_drift_ppm=2100 +cfg_offset_ns=0.43",
+      "+test=readout +cfg_drift_ppm=-1700",
+      "+test=predictor +cfg_drift_ppm=700 +cfg_offset_ns=3.19",
+      "+test=modes +cfg_drift_ppm=62500"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/quitman_model.py",

@@ -1,5 +1,5 @@
 module ctrl #(
-  parameter int LAGS = 32
+  parameter int LAGS = 16
 ) (
   input  logic        clk,
   input  logic        rst,

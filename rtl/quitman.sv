@@ -1,5 +1,5 @@
 module quitman #(
-  parameter int LAGS = 32
+  parameter int LAGS = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
