@@ -59,11 +59,13 @@ set_output_delay {*}$core_reference -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
 
 # test controls and resets
-# scan_en, scan_mode and the resets are left free and timed, so that placement and repair also
-# close the shift paths and the reset bypass of scan test. Paths from them into the other clock
-# domain are held by the crossing bounds below.
-set_input_delay {*}$core_reference -max 300 [get_ports {scan_en scan_mode core_rst_n}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_en scan_mode core_rst_n}]
+# scan_mode selects scan test and holds still through a test, so the flow keeps it at 0 as in
+# functional mode. Its reset bypass is timed by the shift mode at the tester's period. scan_en
+# and the resets are left free and timed, so that placement and repair also close the shift
+# paths. Paths from them into the other clock domain are held by the crossing bounds below.
+set_case_analysis 0 [get_ports scan_mode]
+set_input_delay {*}$core_reference -max 300 [get_ports {scan_en core_rst_n}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_en core_rst_n}]
 set_input_delay {*}$cfg_reference -max 300 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_reference -min 0 [get_ports cfg_rst_n]
 
@@ -71,12 +73,6 @@ set_input_delay {*}$cfg_reference -min 0 [get_ports cfg_rst_n]
 # Removal at the reset synchronizers is checked in no mode. The functional release is taken up by
 # their two stages, and scan_mode takes them out of the path in scan test.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to [all_registers -async_pins]
-
-# reset bypass to the register port
-# With scan_mode high the bypass of the port's reset synchronizers joins scan_mode and core_rst_n to
-# reg_ack without a register. That happens only in scan test, whose own mode times it at the
-# tester's period, so the flow does not hold it to the crossing bound.
-set_false_path -from [get_ports {scan_mode core_rst_n}] -to [get_ports reg_ack]
 
 # crossings from cfg_clk to core_clk
 # The request passes a two-flop synchronizer. Its tag, direction, address and data are held until

@@ -1,0 +1,63 @@
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = quitman
+export DESIGN_NICKNAME = quitman
+export FLOW_VARIANT    = base
+
+# design sources and constraints
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SDC_FILE      ?= $(PROJECT_DIR)/constraints/quitman_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# memories
+MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32
+export ADDITIONAL_LEFS  = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# corners
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ASAP7_USE_VT            = RVT LVT SLVT
+export DFF_LIB_FILE            = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export SYNTH_REPEATABLE_BUILD  = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_check.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/bus_stages.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# hooks are inputs of their stages
+FLOW_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_stitch.tcl
