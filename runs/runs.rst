@@ -1,0 +1,49 @@
+Runs
+====
+
+Timing is at the slow corner with 5% OCV and 30 ps setup uncertainty. Hold, overflow and DRC are
+given only where the run reached the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - 25e3189
+     - synthesis (own script, ABC)
+     -
+     -
+     -
+     -
+     -
+     -
+     - first synthesis and the choice of LAGS
+   * - R02
+     - 156fb36
+     - detailed placement
+     - -169.5
+     - -5,027
+     - not timed
+     - 0 (trial global route)
+     -
+     - 12,593 cells, 24,253 core
+     - first placement at 1.0 GHz
+   * - R03
+     - 2a85834
+     - detailed placement
+     - -32.1
+     - -997
+     - not timed
+     - not run
+     -
+     - 12,527 cells, 24,253 core
+     - placement with scan_mode held at 0
