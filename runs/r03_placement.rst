@@ -51,7 +51,8 @@ observation input, the register port and the estimator pipeline met timing.
    * - Placed design area
      - 12,527 um2
    * - Scan chains
-     - 8, of 1,049 to 1,050 flops
+     - 8, of 1,049 to 1,050 flops, each flushed with no mismatch by ``scripts/scan_shift_sim`` on
+       the placed netlist written from ``3_place.odb``
    * - Floorplan check
      - 11 passed, 0 failed
    * - ``signoff run --early`` on the placed database

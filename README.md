@@ -71,8 +71,8 @@ read_slang, Verilator 5, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`)
 | `scripts/scan_shift_sim` | a pattern flushed through every chain of a netlist in shift mode | `tests/cases/scan_shift_broken` |
 | `scripts/check_x_after_reset` | no control output unknown after either reset (Icarus, four-state) | `tests/cases/x_after_reset_bad` |
 
-The scan shift simulation passed on the placed netlist of a development run (8 chains of 1,111
-flops, before LAGS settled). It is not part of CI, since it takes about 5 minutes.
+The scan shift simulation flushed all eight chains of the placed netlist of run R03 with no
+mismatch. It is not part of CI, since it takes about 5 minutes.
 
 ## Documents
 
