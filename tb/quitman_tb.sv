@@ -855,6 +855,15 @@ module quitman_tb;
     end
   endtask
 
+  // a fixed access time steals the same few slots of the dump round on every read, so each read
+  // waits a random number of cycles first
+  task automatic read_acc_any_slot(input int index, output int value);
+    logic [31:0] data;
+    wait_cycles($urandom_range(0, 15));
+    rd(ADDR_ACC + 12'(index), data);
+    value = int'($signed(data));
+  endtask
+
   task automatic read_status();
     logic [31:0] data;
     rd(ADDR_STATUS, data);
@@ -1471,6 +1480,19 @@ module quitman_tb;
       read_request[reads] = master.request_cycle;
       read_ack[reads] = master.transfer_cycle;
       reads++;
+
+      // another read right behind the profile read
+      back_to_back_percent = 100;
+      if (r % 2 == 1)
+        expect_reg(ADDR_PARAMS, {8'd0, 8'd16, 8'd8, 8'(lags)}, "PARAMS read right after a profile read");
+      else begin
+        rd(ADDR_ACC + 12'((9 * r + 40) % 126), data);
+        if (held_known && int'($signed(data)) != exp_held[(9 * r + 40) % 126])
+          fail($sformatf("ACC[%0d] read right after a profile read: expected %0d, seen %0d", (9 * r + 40) % 126,
+                         exp_held[(9 * r + 40) % 126], int'($signed(data))));
+      end
+      back_to_back_percent = 0;
+
       if (r == 2) begin
         wr(ADDR_PHASE, 32'd2);
         wr(ADDR_LAG, 32'd9);
@@ -1707,6 +1729,9 @@ module quitman_tb;
     int count_after;
     int base;
     int low;
+    int reads;
+    int index;
+    int value;
     bit found;
 
     stim = STIM_RANDOM;
@@ -1740,10 +1765,8 @@ module quitman_tb;
     wait_cycles(200);
     read_status();
     count_before = seen_windows;
-    for (int i = 0; i < 126; i++) begin
-      rd(ADDR_ACC + 12'(i), data);
-      readout[i] = int'($signed(data));
-    end
+    for (int i = 0; i < 126; i++)
+      read_acc_any_slot(i, readout[i]);
     read_status();
     count_after = seen_windows;
     set_mode(IDLE);
@@ -1770,6 +1793,29 @@ module quitman_tb;
                          i, readout[i], count_before, count_after));
       end
     end
+
+    // reads that steal slots of every macro through a long window
+    // the held bank stays the one just checked until this window ends, so every read is checked
+    wr(ADDR_WINDOW_LOG2, 32'd14);
+    window_log2 = 14;
+    rd(ADDR_SAMPLES, data);
+    first = int'(data);
+    set_mode(TRACK);
+    start_window(mode_request_cycle, mode_ack_cycle, lo, hi);
+    reads = 0;
+    while (cycle < lo + 16300) begin
+      index = (37 * reads) % 126;
+      read_acc_any_slot(index, value);
+      if (held_known && value != exp_held[index])
+        fail($sformatf("ACC[%0d] read %0d during the first window of a TRACK run, the held bank holds %0d", index, value,
+                       exp_held[index]));
+      reads++;
+    end
+    $display("%0d held-bank reads during a window of 16384 samples", reads);
+    wait_until(hi + 16384 + 60);
+    set_mode(IDLE);
+    wait_cycles(24);
+    finish_track("TRACK over a window of 16384 samples with held-bank reads throughout", first, 40, 9, lo, hi, ACC_ALL);
 
     // held-bank reads in SEARCH and IDLE
     wr(ADDR_PASS_LOG2, 32'd4);
@@ -2056,7 +2102,6 @@ module quitman_tb;
     int previous[256];
     int values[126];
     int write_start;
-    realtime delays[8] = '{3.0, 5.0, 7.0, 9.0, 11.0, 13.0, 15.0, 19.0};
 
     stim = STIM_SIGNAL;
     obs_source = OBS_DAC;
@@ -2164,13 +2209,13 @@ module quitman_tb;
     if (hits == 0)
       fail("no configuration reset met a profile read waiting for a write-out");
 
-    // core reset with an ack in flight
+    // core resets at every core cycle of a transfer, from the request to the acknowledgement
     reissued = 0;
-    foreach (delays[i]) begin
+    for (int i = 0; i < 28; i++) begin
       wr(ADDR_LAG, 32'h5A);
       fork_access(1'b0, ADDR_LAG, 32'd0);
       @(posedge cfg_clk);
-      #(delays[i]);
+      #(real'(i));
       assert_core();
       wait_cycles(i % 2 == 0 ? 3 : 0);
       release_core(0);
@@ -2188,7 +2233,7 @@ module quitman_tb;
       end
       fork_access(1'b1, ADDR_PHASE, 32'd9);
       @(posedge cfg_clk);
-      #(delays[i]);
+      #(real'(i));
       assert_core();
       wait_cycles(i % 2 == 0 ? 0 : 3);
       release_core(0);
@@ -2200,9 +2245,30 @@ module quitman_tb;
         expect_reg(ADDR_PHASE, 32'd9, "PHASE written across a core reset");
       end
     end
-    $display("%0d of 16 accesses across a core reset were carried out after it", reissued);
+    $display("%0d of 56 accesses across a core reset were carried out after it", reissued);
     if (reissued == 0)
       fail("no core reset caught an access in flight");
+
+    // core resets in TRACK against held-bank reads and the dump sweep
+    for (int k = 0; k < 6; k++) begin
+      wr(ADDR_WINDOW_LOG2, 32'd6);
+      wr(ADDR_LAG, 32'd21);
+      wr(ADDR_PHASE, 32'd2);
+      set_mode(TRACK);
+      wait_until(rise_cycle + 480 + 7 * k);
+      fork_access(1'b0, ADDR_ACC + 12'((23 * k + 11) % 126), 32'd0);
+      @(posedge cfg_clk);
+      #(real'(2 + 5 * k));
+      core_reset(1 + 2 * (k % 3), 0);
+      join_access("accumulator read across a core reset in TRACK");
+      if (!fork_done)
+        fail($sformatf("read of ACC[%0d] across a core reset in TRACK was dropped", (23 * k + 11) % 126));
+      else if (master.transfer_time > core_rise_time && fork_data != 32'd0)
+        fail($sformatf("ACC[%0d] read after a core reset in TRACK returned 0x%08h, expected 0", (23 * k + 11) % 126,
+                       fork_data));
+      first_read(ADDR_ACC + 12'((41 * k + 7) % 126), 32'd0, "accumulator in the first access after a core reset in TRACK");
+      expect_reg(ADDR_STATUS, 32'd0, "STATUS after a core reset in TRACK");
+    end
 
     // core reset in mid-traffic
     wr(ADDR_WINDOW_LOG2, 32'd6);
