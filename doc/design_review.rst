@@ -4,6 +4,7 @@ Quitman-SME design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Rows 1 to 9 come from that review, and rows 10 to 12 from a second review of the plan,
 which the Quitman-SME specification now settles. Every fix below is in the plan.
+Every bench run named below passes on the RTL of commit 1ed1595.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +128,8 @@ which the Quitman-SME specification now settles. Every fix below is in the plan.
      - serious
      - The flush and the bank swap complete before the counters and the sweep stop, and held-bank
        reads are served in every mode.
-     - bench run test=modes, change to IDLE and to SEARCH in each cycle of the flush after a
-       boundary, followed by ACC and STATUS reads that complete and return the finished window
+     - bench run test=modes, change to IDLE and to SEARCH 5 to 31 samples after a boundary,
+       followed by ACC and STATUS reads that complete and return the finished window
 
 The first review also worked the following through and found them sound: the two-cycle bus
 latency, LAG 0 and 255 against the 256-word history with the newest word bypassed, the modulo-63

@@ -136,6 +136,11 @@ standard cells fill about 45% of the core outside the macros, and taps, the cloc
 come on top of the 52%. The outline is fixed at RTL freeze by the same formula from the synthesized
 count.
 
+The netlist of run R03 (78,578 cells at LAGS = 16) gives 12,593 um2 of cells and macros with the
+scan flops counted, so the flow sets a core of 198.288 by 122.310 um and a die of 202.608 by
+126.630 um, with a margin of eight rows (2.16 um) for the pins and the grid. The sizes below that
+are taken from the estimate scale with the outline.
+
 Macros
 ------
 

@@ -24,9 +24,9 @@ check that needs a routed database stands open in `signoff/pending`.
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | placed WNS -32.1 ps, TNS -997 ps (bus crossing and 4 weight updates); within the 50 ps allowed before routing | R03, 2a85834 |
 | Setup and hold after routing, SS and FF | met | not run | |
-| Sample bus latency | exactly 2 cycles | 2 | bench workload, 2a85834 |
-| Observation samples consumed | 1,000 per 1,000 cycles | 1,000 | bench workload, 2a85834 |
-| LMS loop | at most 5 cycles | 5 | bench predictor, 2a85834 |
+| Sample bus latency | exactly 2 cycles | 2 | bench workload, 1ed1595 |
+| Observation samples consumed | 1,000 per 1,000 cycles | 1,000 | bench workload, 1ed1595 |
+| LMS loop | at most 5 cycles | 5 | bench predictor, 1ed1595 |
 | Cells | about 50,000 (estimate) | 78,578 after synthesis at LAGS = 16 | R03, 2a85834 |
 | Starting utilization | 52% | 51.93% | R03, 2a85834 |
 | Outline | 1.6:1, long side east-west | 202.608 x 126.630 um, 1.600:1 | R03, 2a85834 |
@@ -35,7 +35,7 @@ check that needs a routed database stands open in `signoff/pending`.
 | Scan | full scan, eight chains | 8 chains of 1,049 to 1,050 flops, stitched after global placement | R03, 2a85834 |
 | Vt mix | SLVT at most 28%, RVT at least 30% | placed, before recovery: RVT 64.7%, LVT 9.2%, SLVT 26.0% | R02, 156fb36 |
 | Static IR drop | within 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early run PARTIAL with lock, placement, constrained, exceptions and sdc passing | CI, 2a85834 |
+| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass (29 of 30, 17 of 20 caught); early run PARTIAL with lock, placement, constrained, exceptions and sdc passing | CI, 1ed1595 |
 
 The cell count is 57% over the plan's estimate. The first synthesis (run R01) showed the weights,
 the correlation unit and the dither correlator well above their estimates. LAGS is at 16, the
@@ -73,6 +73,25 @@ read_slang, Verilator 5, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`)
 
 The scan shift simulation flushed all eight chains of the placed netlist of run R03 with no
 mismatch. It is not part of CI, since it takes about 5 minutes.
+
+## Known weaknesses
+
+- Four mutants of the sign-off draw survive the bench. Each was examined and none can change
+  what the ports show:
+  - `rtl/regen.sv:160`, bit 0 of the previous code stuck at 0 in the compare with 55 for
+    segment 7: since 56 is even, the compare is true for exactly the same codes.
+  - `rtl/corr_acc.sv:269`, the reset of `valid_second` lost: the reset synchronizer holds the
+    reset for at least two edges, by which time the register is already cleared through
+    `valid_first`.
+  - `rtl/reg_port.sv:105`, the stale-tag compare stuck at 0: the port starts a request only
+    after seeing the core free twice, and the core answers only the request it accepted, so no
+    answer with another tag reaches a waiting request.
+  - `rtl/reg_file.sv:220`, the profile request stuck at 1 in its completion: a profile answer
+    arrives only while its request is pending, and a cancel forces the response low for longer
+    than the answer can lag.
+- The bench's eight runs take about 30 s together on a busy machine, under the 40 s limit but
+  above the 20 s aimed at.
+- The cell count is 57% over the plan's estimate (see run R01).
 
 ## Documents
 
