@@ -197,7 +197,7 @@ Delay search
 #. Read PROFILE[0] to PROFILE[255] and take the lag L whose entry has the largest magnitude.
 
 A search takes P (16 + LAGS + 2^PASS_LOG2) + LAGS core cycles, with P = ceil(256 / LAGS). At
-LAGS = 32 and the reset value of PASS_LOG2 this is 524,704 cycles, about 525 us. Where the observed
+LAGS = 16 and the reset value of PASS_LOG2 this is 1,049,104 cycles, about 1.05 ms. Where the observed
 position is not known, the search is repeated for each of the 16 values of PHASE, and the phase and
 lag with the largest peak are kept. A wrong PHASE gives no clear peak as long as the dither is
 uncorrelated between samples.
