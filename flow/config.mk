@@ -67,9 +67,13 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_cluster
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -root_buf BUFx12_ASAP7_75t_R \
   -repair_clock_nets -apply_ndr none
 
-# repair margins, in ps
+# repair margins, in ps, and for slew and capacitance in percent of the limits
+# Weak gates on nets of 70 um and more (the profile read data into the register file) came out
+# up to 12% over the slew limit once routed, where global routing had them under it.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 15
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 # routing
 export MIN_ROUTING_LAYER     = M2
@@ -77,12 +81,8 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_pre.tcl
 
-# ECO on the routed design, ahead of the fill, only on request (QUITMAN_ECO=1)
-# In run R08 it left the design worse than it found it: the buffers that it added on the bus
-# crossing reached 570 ps of slew once routed, and hold went from -2.3 to -13.1 ps.
-ifeq ($(QUITMAN_ECO),1)
+# ECO on the routed design, ahead of the fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
-endif
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
@@ -94,7 +94,5 @@ $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(QUITMAN_FLOW_SDC)
 $(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
-ifeq ($(QUITMAN_ECO),1)
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(QUITMAN_FLOW_SDC)
-endif
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/eco_extract.tcl $(QUITMAN_FLOW_SDC)
 $(FLOW_RESULTS)/6_final.odb: $(PRE_FINAL_REPORT_TCL)

@@ -482,6 +482,18 @@ dict for { chain elements } $chain_elements {
     lappend order {*}[dict get $by_leaf $leaf]
   }
 
+  # The chain ends on a register with a synchronous reset, the last one found, so that scan_out
+  # is known after a functional reset.
+  for {set index [expr { [llength $order] - 1 }]} {$index >= 0} {incr index -1} {
+    if { [regexp {\$_SDFFE?_P[PN][01]_$} [[lindex $order $index] getName]] } {
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+      break
+    }
+  }
+  if { $index < 0 } {
+    utl::error FLW 360 "scan chain $chain has no register with a synchronous reset to end on"
+  }
+
   set old_nets {}
   set previous $head_net
   foreach inst $order {

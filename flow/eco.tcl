@@ -1,28 +1,35 @@
-# constraints with the tree built, and extracted parasitics
-# The SPEF is read for each corner, since read once it leaves the fast corner's hold a few ps off.
+# constraints with the tree built
 set ::clock_tree_built 1
 source $::env(QUITMAN_FLOW_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
 
-proc eco_parasitics { } {
-  set spef $::env(RESULTS_DIR)/5_3_eco.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-eco_parasitics
+# margins in ps
+set eco_setup_margin 3
+set eco_hold_margin 3
 
-proc eco_report { label } {
-  puts "ECO $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+# extracted parasitics, one SPEF read for each corner
+# Extraction runs in a session of its own, because in this one it would drop the router's patches
+# from the database that the stage writes.
+set eco_spef $::env(RESULTS_DIR)/5_3_eco.spef
+exec env ECO_ODB=$::env(RESULTS_DIR)/5_2_route.odb ECO_SPEF=$eco_spef \
+  openroad -exit -no_init -threads $::env(NUM_CORES) [file join [file dirname [info script]] eco_extract.tcl] \
+  >& $::env(LOG_DIR)/5_3_eco_extract.log
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_spef
 }
-eco_report "before"
+
+proc eco_figures { } {
+  return [list [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+lassign [eco_figures] setup hold slews caps
+utl::info FLW 361 [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  $setup $hold $slews $caps]
+report_check_types -max_slew -max_capacitance -violators
+if { $setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $caps == 0 } {
+  utl::info FLW 362 "ECO: nothing to repair"
+  return
+}
 
 # cells as routed
 set block [ord::get_db_block]
@@ -31,17 +38,22 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# repair on the extracted design
-# The wires of the buffers added here are only estimated until they are routed, and in run R07
-# two of them ended over the slew limit at a margin of 10 ps, so the margin is 20. Setup is
-# repaired too, since run R07 ended 16 ps short on an output path from stage 2.
+# repairs
+# Only the pins and endpoints that miss are taken, with the small margins above, so that the
+# routing of the rest stays as it is. Setup is repaired by sizing alone.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup_margin 10 -hold_margin 25 -repair_tns 100 -verbose
+if { $slews > 0 || $caps > 0 } {
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+}
+if { $setup < $eco_setup_margin } {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -verbose
+}
+if { $hold < $eco_hold_margin } {
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
 
 # new and resized cells move, every other cell stays
-set touched {}
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $routed $name]
@@ -51,13 +63,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
+  lappend changed $inst
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -69,26 +75,26 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-# Every signal net is routed again on its guides. Routed again over the old wires of the nets
-# left as they were, the router rebuilt them as well and left hundreds of nets open.
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
+# the nets of the changed cells are routed again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
   }
+}
+dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
-    incr destroyed
   }
 }
-utl::info FLW 340 "ECO: $changed cells new or resized, [dict size $touched] nets changed, $destroyed nets to route again"
+utl::info FLW 340 "ECO: [llength $changed] cells new or resized, [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_3_eco_maze.log \
   -verbose 1
 if { ![design_is_routed] } {
   utl::error FLW 341 "the ECO left nets unrouted"
 }
-
-eco_parasitics
-eco_report "after"

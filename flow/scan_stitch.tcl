@@ -124,12 +124,18 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   set loads [$previous getITerms]
   set buffer [expr { [llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL" }]
-  if { $buffer != "NULL" && [regexp {^BUF} [[$buffer getMaster] getName]] } {
-    set previous [[$buffer findITerm Y] getNet]
-    if { $previous == "NULL" } {
-      set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
-      [$buffer findITerm Y] connect $previous
-    }
+  if { $buffer == "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]] } {
+    # The port has no load when the ports are buffered, so it gets its own buffer here.
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    lassign [$port getFirstPinLocation] placed x y
+    $buffer setLocation $x [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  set previous [[$buffer findITerm Y] getNet]
+  if { $previous == "NULL" } {
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm Y] connect $previous
   }
 
   # cfg_clk flops first, then a lockup latch that holds their last bit for half a cycle
