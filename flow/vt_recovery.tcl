@@ -632,6 +632,85 @@ proc path_cells { side pin } {
   return [lsort -unique $names]
 }
 
+# worst slack of an endpoint over every scene in ps
+proc endpoint_slack { side pin } {
+  set worst 1e6
+  foreach end [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr { min($worst, [$end slack] * 1e12) }]
+  }
+  return $worst
+}
+
+# cells of the fan-in cone of an endpoint through logic, and the other loads of its nets, each
+# with its distance in nets from the endpoint
+proc fanin_cone { pin } {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if { $db_pin ne "NULL" } {
+    set nets [list [$db_pin getNet]]
+  } else {
+    set nets [list [[$::block findBTerm [get_full_name $pin]] getNet]]
+  }
+  set distances {}
+  set seen {}
+  for {set distance 1} {[llength $nets] > 0} {incr distance} {
+    set next {}
+    foreach net $nets {
+      if { $net eq "NULL" || [dict exists $seen [$net getName]]
+           || [dict exists $::clock_nets [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![dict exists $distances [$inst getName]] } {
+          dict set distances [$inst getName] $distance
+        }
+        if { [$iterm isOutputSignal] && [dict exists $::logic_ids [$inst getId]] } {
+          foreach input [$inst getITerms] {
+            if { [$input isInputSignal] } {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $distances
+}
+
+# The round's swaps in the cone of a failing endpoint go back nearest first, one distance at a
+# time, until the endpoint is back at its floor. Each is then put back, farthest first, unless
+# the endpoint falls below its floor again. Returns the swaps that stay undone.
+proc undo_in_cone { side pin floor } {
+  set by_distance {}
+  dict for {name distance} [fanin_cone $pin] {
+    if { [dict exists $::round_swaps $name] } {
+      dict lappend by_distance $distance $name
+    }
+  }
+  set undone {}
+  foreach distance [lsort -integer [dict keys $by_distance]] {
+    foreach name [dict get $by_distance $distance] {
+      swap_to [dict get $::candidates $name] [lindex [dict get $::round_swaps $name] 0]
+      lappend undone $name
+    }
+    if { [endpoint_slack $side $pin] >= $floor } {
+      break
+    }
+  }
+  set needed {}
+  foreach name [lreverse $undone] {
+    lassign [dict get $::round_swaps $name] current flavour
+    swap_to [dict get $::candidates $name] $flavour
+    if { [endpoint_slack $side $pin] < $floor } {
+      swap_to [dict get $::candidates $name] $current
+      lappend needed $name
+    }
+  }
+  return $needed
+}
+
 # rounds
 # Each round takes every swap that the budget allows, RVT first and else LVT, and applies them
 # with the best leakage saved per ps first.
@@ -669,6 +748,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # The swaps of the round on the worst path to a failing endpoint go back, least leakage per ps
   # first, until their cost covers the shortfall, or all of them for hold and in the last passes.
   # A flavour that went back is not tried again on that cell.
+  # A swap beside the path can fail an endpoint too. A slower edge on a side input raises the
+  # output slew of the path cell, and with it the next delay or the setup time of a register, so
+  # a path without swaps hands the failure to its fan-in cone.
   set undone 0
   for {set pass 1} {$pass <= 6} {incr pass} {
     set violations [new_violations]
@@ -685,6 +767,19 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         if { [dict exists $round_swaps $name] } {
           lappend suspects [list $name {*}[dict get $round_swaps $name]]
         }
+      }
+      if { [llength $suspects] == 0 } {
+        set needed [undo_in_cone $side $pin [expr { $slack + $shortfall }]]
+        foreach name $needed {
+          dict set candidates $name refused [concat [dict get $candidates $name refused] \
+            [lindex [dict get $round_swaps $name] 1]]
+          dict unset round_swaps $name
+        }
+        incr pass_undone [llength $needed]
+        utl::info FLW 355 [format "round %d, pass %d: no swap on the worst path to %s (%s %.2f ps),\
+          %d of its fan-in cone undone" $round $pass $endpoint \
+          [expr { $side eq "max" ? "setup" : "hold" }] $slack [llength $needed]]
+        continue
       }
       set recovered 0.0
       foreach suspect [lsort -real -increasing -index 5 $suspects] {
@@ -707,7 +802,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
 
-  # A failure that no swap of the round explains ends the recovery, with that round undone.
+  # A failure that not even the fan-in cone explains ends the recovery, with that round undone.
   set violations [new_violations]
   if { [llength $violations] > 0 } {
     dict for {name swap} $round_swaps {
