@@ -3,6 +3,13 @@ set ::clock_tree_built 1
 source $::env(QUITMAN_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The stage reads no cell restrictions of its own. Without them repair drove a 116 um wire on the
+# bus crossing with a hold buffer (HB1xp67), at 513 ps of slew.
+if { ![info exists ::env(DONT_USE_CELLS)] || $::env(DONT_USE_CELLS) eq "" } {
+  utl::error FLW 363 "the ECO needs DONT_USE_CELLS"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
 # margins in ps
 set eco_setup_margin 3
 set eco_hold_margin 3
@@ -35,7 +42,7 @@ if { $setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $slews == 0 && 
 set block [ord::get_db_block]
 set routed {}
 foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # repairs
@@ -52,30 +59,22 @@ if { $hold < $eco_hold_margin } {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 
-# new and resized cells move, every other cell stays
+# legalized, with every cell free to make room
+# With the other cells locked, the bus band had no free site near two resized buffers (DPL-0036).
 set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $routed $name]
-       && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-    continue
-  }
-  lappend changed $inst
-}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $routed $name] && [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus [lindex [dict get $routed $name] 1]
+  if { ![dict exists $routed $name]
+       || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]
+       || [lindex [dict get $routed $name] 1] ne [$inst getLocation] } {
+    lappend changed $inst
   }
 }
 check_placement -verbose
 global_connect
 
-# the nets of the changed cells are routed again
+# the nets of new, resized and moved cells are routed again
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -91,7 +90,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 340 "ECO: [llength $changed] cells new or resized, [dict size $touched] nets to route again"
+utl::info FLW 340 "ECO: [llength $changed] cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_3_eco_maze.log \
   -verbose 1
