@@ -47,8 +47,13 @@ tried first and LVT after it, and the swaps are applied with the most leakage sa
 first. After each round every endpoint of both modes is read at all three corners. Where one has
 fallen below a margin, or below its starting slack if that was lower, the round's swaps on its
 worst path and on the loads of that path's nets go back, least leakage saved per ps first, and
-that flavour is not tried on them again. Rounds stop when one keeps fewer than 0.2% of the
-candidates.
+that flavour is not tried on them again. A swap beside the path can fail an endpoint too: a
+slower edge on a side input of a path cell raises that cell's output slew, and with it the next
+delay or the register's setup time. Where an endpoint's worst path holds no swap of the round,
+the swaps in its fan-in cone go back nearest first until it is back at its floor, and each is then
+tried again farthest first, so that only those it needs stay undone. Only a failure that even the
+cone does not explain undoes the whole round and ends the recovery. Rounds stop when one keeps
+fewer than 0.2% of the candidates.
 
 Margins
 -------
