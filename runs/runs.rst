@@ -97,3 +97,13 @@ given only where the run reached the stage that measures them.
      - 0
      - 10,468 cells, 23,829 core
      - second full sign-off run; power grid in the bus band
+   * - R09
+     - 630800a to a54f1e5
+     - GDS, SIGNOFF PASS
+     - +23.9
+     - 0
+     - +1.7 at FF
+     - 0
+     - 0
+     - 10,556 cells, 23,829 core
+     - full sign-off from a clean checkout; scan port buffers, slew margins, ECO stage

@@ -3,33 +3,33 @@ quitman,bench_bus_latency_cycles,2
 quitman,bench_cycles,54715
 quitman,bench_lms_loop_cycles,5
 quitman,bench_obs_per_kcycle,1000
-quitman,cell_area_um2,10467.7
+quitman,cell_area_um2,10556.2
 quitman,core_area_um2,23829
 quitman,die_area_um2,25220.5
 quitman,excepted_endpoints,411
 quitman,exceptions,16
-quitman,hold_slack_ns,-0.002419
+quitman,hold_slack_ns,0.001679
 quitman,max_delays_ns,1
 quitman,period_ns,1
-quitman,power_mw,86.0015
-quitman,setup_slack_ns,-0.000185
+quitman,power_mw,86.3362
+quitman,setup_slack_ns,0.023877
 quitman,synth_cells,73282
 quitman,timed_endpoints,39812
-quitman,wire_length_um,640650
+quitman,wire_length_um,647225
 quitman-vt,bench_bus_latency_cycles,2
 quitman-vt,bench_cycles,54715
 quitman-vt,bench_lms_loop_cycles,5
 quitman-vt,bench_obs_per_kcycle,1000
-quitman-vt,cell_area_um2,10467.7
+quitman-vt,cell_area_um2,10556.2
 quitman-vt,core_area_um2,23829
 quitman-vt,die_area_um2,25220.5
 quitman-vt,excepted_endpoints,411
 quitman-vt,exceptions,16
-quitman-vt,hold_slack_ns,-0.002419
+quitman-vt,hold_slack_ns,0.006282
 quitman-vt,max_delays_ns,1
 quitman-vt,period_ns,1
-quitman-vt,power_mw,86.0015
-quitman-vt,setup_slack_ns,-0.000185
+quitman-vt,power_mw,85.3805
+quitman-vt,setup_slack_ns,0.025782
 quitman-vt,synth_cells,73282
 quitman-vt,timed_endpoints,39812
-quitman-vt,wire_length_um,640650
+quitman-vt,wire_length_um,647225

@@ -1,4 +1,4 @@
-Vt recovery on the routed database of run R07
+Vt recovery on the routed database of run R09
 ==============================================
 
 The closed layout takes LVT and SLVT freely in synthesis and repair. The recovery then swaps each
@@ -7,10 +7,10 @@ writes a database, netlist and GDS of its own. ``make vt`` runs it (``flow/vt_re
 and streams the GDS with the flow's own final step, merged with the cell GDS of all three
 flavours. ``signoff/quitman_vt.toml`` judges the result against the closed database.
 
-This run took the routed database of run R07 (``6_final.odb`` with the flow's ``6_final.spef``),
-with ``FLOW_WORK`` and ``VT_WORK`` pointed at folders outside the checkout, and the recovery as it
-is committed with this record. Run R07 was not signed off, so the recovery is to run again on the
-database of the run that is.
+This record is of run R09: its signed-off routed database (``6_final.odb`` with the flow's
+``6_final.spef``, commit 630800a), and the recovery of commit a54f1e5, run by ``make signoff`` in
+the run's clean clone. The recovery was developed on the databases of runs R07 and R08 (see
+Development below).
 
 Method
 ------
@@ -71,15 +71,15 @@ Margins
      - SS, TT, FF
      - 10 ps, or no loss below the starting slack
 
-On the closed database the recovery's timer and the sign-off command differ by at most 3.0 ps
-in the functional mode (setup at SS on ``bus_out_sample[142]``, -3.8 ps here and -0.9 ps in
-sign-off, from the reference register of the port budget) and by 0.2 ps for hold at FF. In the
-shift mode the outputs at FF differ by 7 ps, 3.6 ns from the limit. The setup margin of 15 ps is
-five times the functional difference. The hold margin of 10 ps also leaves room for the few ps
-by which hold inside the block can read worse when the transceiver is timed flat with its eight
-copies. An endpoint below a margin at the start may lose at most 0.01 ps. The first run of the
-recovery allowed 0.1 ps and took 0.03 ps from the hold endpoint at FF that starts at 1.28 ps. The
-run below undid the swap that took it.
+On run R07's closed database the recovery's timer and the sign-off command differed by at most
+3.0 ps in the functional mode (setup at SS on ``bus_out_sample[142]``, from the reference register
+of the port budget) and by 0.2 ps for hold at FF. On run R09's they read the same setup and hold at
+SS, and hold at FF 2.3 ps apart (+4.0 here, +1.7 ps in sign-off, on an input path whose budget
+counts from that reference register). The setup margin of 15 ps is five times the functional
+difference. The hold margin of 10 ps also leaves room for the few ps by which hold inside the
+block can read worse when the transceiver is timed flat with its eight copies. An endpoint below
+a margin at the start may lose at most 0.01 ps. The first run of the recovery allowed 0.1 ps and
+took 0.03 ps from a hold endpoint at FF that started at 1.28 ps.
 
 Known-risk paths
 ----------------
@@ -120,7 +120,8 @@ Results
 -------
 
 The tables below are printed by ``scripts/vt_report`` from the tables that the recovery writes
-beside its database. Leakage is OpenSTA's at TT with the libraries of each flavour.
+beside its database, and are copied here as that run printed them. Leakage is OpenSTA's at TT
+with the libraries of each flavour.
 
 .. list-table:: Standard cells and leakage at TT by flavour
    :header-rows: 1
@@ -133,39 +134,35 @@ beside its database. Leakage is OpenSTA's at TT with the libraries of each flavo
      - Share (%)
      - Leakage (uW)
    * - RVT
-     - 53,109
-     - 68.7
-     - 6.3
-     - 72,876
-     - 94.3
-     - 8.3
-   * - LVT
-     - 6,408
-     - 8.3
+     - 53,385
+     - 68.4
      - 6.5
-     - 4,216
-     - 5.5
-     - 4.3
+     - 73,142
+     - 93.8
+     - 8.4
+   * - LVT
+     - 6,736
+     - 8.6
+     - 6.8
+     - 4,627
+     - 5.9
+     - 4.8
    * - SLVT
-     - 17,791
-     - 23.0
-     - 172.5
-     - 216
+     - 17,874
+     - 22.9
+     - 173.2
+     - 226
      - 0.3
      - 2.1
    * - all
-     - 77,308
+     - 77,995
      - 100.0
-     - 185.4
-     - 77,308
+     - 186.5
+     - 77,995
      - 100.0
-     - 14.7
+     - 15.4
 
-23,191 cells changed flavour: 14,151 from SLVT to RVT, 3,424 from SLVT to LVT and 5,616 from LVT
-to RVT. Leakage of the standard cells fell from 185.4 to 14.7 uW. The nine SRAMs leak 1,160.1 uW
-in both, an estimate from their typical-only models. ``scripts/check_targets --leakage`` counts
-the same mix (RVT 68.7% to 94.3%, SLVT 23.0% to 0.3% of 77,308 cells) and a leakage of 184.6 and
-14.7 uW in the cells, with no constraints read.
+23,457 cells changed flavour. The 9 SRAMs leak 1,160.1 uW before and 1,160.1 uW after, an estimate from their typical-only models.
 
 .. list-table:: Flavours and leakage at TT by unit
    :header-rows: 1
@@ -177,11 +174,11 @@ the same mix (RVT 68.7% to 94.3%, SLVT 23.0% to 0.3% of 77,308 cells) and a leak
      - SLVT (%), closed / recovered
      - Leakage (uW), closed / recovered
    * - u_bus_pipe
-     - 2,981
-     - 55.5 / 86.2
-     - 31.7 / 13.0
-     - 12.8 / 0.8
-     - 6.0 / 1.2
+     - 3,460
+     - 59.1 / 90.0
+     - 28.4 / 9.8
+     - 12.5 / 0.2
+     - 6.6 / 1.0
    * - u_core_reset
      - 8
      - 75.0 / 87.5
@@ -189,66 +186,65 @@ the same mix (RVT 68.7% to 94.3%, SLVT 23.0% to 0.3% of 77,308 cells) and a leak
      - 25.0 / 12.5
      - 0.0 / 0.0
    * - u_corr_acc
-     - 19,279
-     - 74.4 / 97.9
-     - 5.7 / 2.1
-     - 19.9 / 0.0
-     - 39.2 / 2.4
+     - 18,967
+     - 73.7 / 98.1
+     - 6.0 / 1.9
+     - 20.3 / 0.0
+     - 39.4 / 2.4
    * - u_ctrl
-     - 883
-     - 79.2 / 81.8
-     - 4.3 / 11.1
-     - 16.5 / 7.1
-     - 1.4 / 0.7
+     - 854
+     - 79.6 / 84.5
+     - 3.3 / 11.1
+     - 17.1 / 4.3
+     - 1.3 / 0.5
    * - u_dither_corr
-     - 4,814
-     - 81.2 / 94.0
-     - 2.8 / 5.8
-     - 16.0 / 0.2
-     - 7.4 / 0.9
+     - 4,775
+     - 80.6 / 94.5
+     - 3.3 / 5.4
+     - 16.1 / 0.1
+     - 7.4 / 0.8
    * - u_history
-     - 3,386
-     - 85.2 / 98.0
-     - 7.9 / 2.0
-     - 6.9 / 0.0
-     - 3.0 / 0.5
+     - 3,529
+     - 86.0 / 96.7
+     - 7.5 / 2.6
+     - 6.5 / 0.7
+     - 3.0 / 0.8
    * - u_lms
-     - 21,712
-     - 66.6 / 97.6
-     - 5.9 / 2.2
-     - 27.5 / 0.2
-     - 57.5 / 3.1
+     - 21,604
+     - 66.1 / 97.7
+     - 6.2 / 2.1
+     - 27.7 / 0.2
+     - 57.5 / 3.0
    * - u_predictor
-     - 13,217
-     - 63.2 / 89.3
-     - 4.5 / 10.6
-     - 32.3 / 0.1
-     - 48.8 / 3.1
+     - 13,261
+     - 63.0 / 85.5
+     - 4.9 / 14.2
+     - 32.2 / 0.3
+     - 48.9 / 4.0
    * - u_reg_file
-     - 2,222
-     - 69.8 / 95.5
-     - 11.0 / 4.4
+     - 2,220
+     - 70.0 / 95.9
+     - 10.8 / 4.0
      - 19.3 / 0.1
      - 3.9 / 0.3
    * - u_reg_port
-     - 532
-     - 77.8 / 100.0
-     - 1.5 / 0.0
-     - 20.7 / 0.0
+     - 511
+     - 76.9 / 99.6
+     - 1.6 / 0.4
+     - 21.5 / 0.0
      - 0.9 / 0.1
    * - u_regen
-     - 4,633
-     - 57.7 / 80.3
-     - 6.9 / 19.0
-     - 35.4 / 0.8
-     - 15.2 / 1.5
+     - 4,543
+     - 56.9 / 80.6
+     - 7.0 / 18.6
+     - 36.1 / 0.7
+     - 15.3 / 1.5
    * - top level
-     - 3,641
-     - 59.2 / 96.0
-     - 40.3 / 3.5
-     - 0.4 / 0.4
-     - 2.1 / 0.9
-
+     - 4,263
+     - 61.6 / 94.7
+     - 37.9 / 4.9
+     - 0.5 / 0.4
+     - 2.3 / 1.0
 
 .. list-table:: Flavours and leakage at TT of the cells on the known-risk paths
    :header-rows: 1
@@ -260,34 +256,29 @@ the same mix (RVT 68.7% to 94.3%, SLVT 23.0% to 0.3% of 77,308 cells) and a leak
      - SLVT (%), closed / recovered
      - Leakage (uW), closed / recovered
    * - LMS loop, weight update to residual sign
-     - 8,235
-     - 65.1 / 94.8
-     - 2.9 / 4.7
-     - 32.0 / 0.6
-     - 27.3 / 2.0
+     - 8,110
+     - 65.2 / 94.7
+     - 2.9 / 4.6
+     - 31.9 / 0.6
+     - 26.6 / 2.0
    * - predictor gather of the 126 weights
-     - 3,421
-     - 55.9 / 84.7
-     - 3.2 / 15.2
-     - 40.8 / 0.1
-     - 15.6 / 1.1
+     - 3,406
+     - 55.4 / 78.9
+     - 2.8 / 20.4
+     - 41.7 / 0.7
+     - 15.9 / 1.4
    * - bus stage 1 to stage 2
-     - 1,724
-     - 42.5 / 91.3
-     - 52.3 / 8.6
-     - 5.2 / 0.1
-     - 2.2 / 0.4
+     - 1,923
+     - 45.4 / 92.9
+     - 47.3 / 6.9
+     - 7.3 / 0.2
+     - 2.7 / 0.5
    * - delay-line reads into the regenerator
-     - 837
-     - 88.2 / 91.6
-     - 1.1 / 7.3
-     - 10.8 / 1.1
-     - 1.1 / 0.3
-
-
-The LMS loop keeps 115.2 ps of setup slack at SS and the gather 126.6 ps, and both are now
-RVT and LVT but for 0.6% and 0.1% of their cells. The SLVT cells that remain in the block lie on
-paths whose slack, shared over their depth, is smaller than a swap costs.
+     - 845
+     - 86.7 / 91.1
+     - 2.1 / 8.2
+     - 11.1 / 0.7
+     - 1.2 / 0.3
 
 .. list-table:: Worst slack in ps
    :header-rows: 1
@@ -301,193 +292,197 @@ paths whose slack, shared over their depth, is smaller than a swap costs.
    * - whole block
      - func_ss
      - setup
-     - -3.8
-     - -3.8
+     - +23.9
+     - +25.8
      - 
    * - whole block
      - func_ss
      - hold
-     - +20.8
-     - +20.8
+     - +34.0
+     - +34.0
      - estimate, SRAM on the path
    * - whole block
      - func_tt
      - setup
-     - +151.7
-     - +151.7
+     - +207.3
+     - +194.4
      - 
    * - whole block
      - func_tt
      - hold
-     - +16.8
-     - +16.8
+     - +21.8
+     - +22.5
      - 
    * - whole block
      - func_ff
      - setup
-     - +242.7
-     - +242.7
+     - +275.4
+     - +273.4
      - 
    * - whole block
      - func_ff
      - hold
-     - +1.3
-     - +1.3
-     - 
+     - +4.0
+     - +4.5
+     - estimate, SRAM on the path
    * - whole block
      - shift_ss
      - setup
-     - +3380.0
-     - +3314.7
+     - +3356.3
+     - +3289.5
      - 
    * - whole block
      - shift_ss
      - hold
-     - +20.8
-     - +20.8
+     - +34.0
+     - +34.0
      - estimate, SRAM on the path
    * - whole block
      - shift_tt
      - setup
-     - +3562.2
-     - +3526.1
+     - +3546.4
+     - +3509.4
      - 
    * - whole block
      - shift_tt
      - hold
-     - +16.8
-     - +16.8
+     - +21.1
+     - +22.5
      - 
    * - whole block
      - shift_ff
      - setup
-     - +3665.4
-     - +3645.0
+     - +3655.7
+     - +3634.9
      - 
    * - whole block
      - shift_ff
      - hold
-     - +1.3
-     - +1.3
-     - 
-   * - LMS loop, weight update to residual sign
-     - func_ss
-     - setup
-     - +115.3
-     - +115.2
-     - 
-   * - LMS loop, weight update to residual sign
-     - func_ff
-     - hold
-     - +17.4
-     - +16.9
-     - 
-   * - predictor gather of the 126 weights
-     - func_ss
-     - setup
-     - +181.8
-     - +126.6
-     - 
-   * - predictor gather of the 126 weights
-     - func_ff
-     - hold
-     - +19.3
-     - +19.0
-     - 
-   * - bus stage 1 to stage 2
-     - func_ss
-     - setup
-     - +299.8
-     - +209.2
-     - 
-   * - bus stage 1 to stage 2
-     - func_ff
-     - hold
-     - +82.8
-     - +100.0
-     - 
-   * - delay-line reads into the regenerator
-     - func_ss
-     - setup
-     - +143.8
-     - +126.3
-     - 
-   * - delay-line reads into the regenerator
-     - func_ss
-     - hold
-     - +20.8
-     - +20.8
+     - +3.0
+     - +4.5
      - estimate, SRAM on the path
+   * - LMS loop, weight update to residual sign
+     - func_ss
+     - setup
+     - +177.4
+     - +121.8
+     - 
+   * - LMS loop, weight update to residual sign
+     - func_ff
+     - hold
+     - +13.0
+     - +12.6
+     - 
+   * - predictor gather of the 126 weights
+     - func_ss
+     - setup
+     - +125.5
+     - +101.1
+     - 
+   * - predictor gather of the 126 weights
+     - func_ff
+     - hold
+     - +10.9
+     - +10.8
+     - 
+   * - bus stage 1 to stage 2
+     - func_ss
+     - setup
+     - +349.7
+     - +257.8
+     - 
+   * - bus stage 1 to stage 2
+     - func_ff
+     - hold
+     - +93.8
+     - +113.9
+     - 
+   * - delay-line reads into the regenerator
+     - func_ss
+     - setup
+     - +143.5
+     - +135.6
+     - 
+   * - delay-line reads into the regenerator
+     - func_ff
+     - hold
+     - +20.4
+     - +20.4
+     - 
 
-Slack is the recovery's own reading. Setup in the functional mode and hold are unchanged at every
-corner. The shift setup loses up to 65 ps of its 3.3 ns.
+Slack is the recovery's own reading. SLVT falls from 22.9% to 0.3% of the cells and RVT rises
+from 68.4% to 93.8%, and the cells' leakage at TT falls from 186.5 to 15.4 uW. Setup at SS in the
+functional mode gains 1.9 ps, because the first round undid the swaps that cost it and the rest
+of the recovery sped up a side input of that path. The LMS loop keeps 121.8 ps of setup slack at
+SS and the gather 101.1 ps, with 0.6% and 0.7% of their cells left in SLVT. The shift setup loses
+up to 67 ps of its 3.4 ns. ``scripts/check_targets --leakage`` on the closed database of the same
+run counted RVT 68.4%, LVT 8.6%, SLVT 22.9% of 77,995 cells and 186.6 uW in the cells.
 
 Rounds::
 
-    [INFO FLW-0353] round 1, pass 1: 0 setup and 1 hold endpoints below, 1 swaps undone
-    [INFO FLW-0348] round 1: 23189 swaps kept, 1 undone, 169.48 uW saved, setup -3.8 ps at func_ss, hold 1.3 ps at func_ff, after 11.0 min
-    [INFO FLW-0348] round 2: 1352 swaps kept, 0 undone, 1.22 uW saved, setup -3.8 ps at func_ss, hold 1.3 ps at func_ff, after 11.7 min
-    [INFO FLW-0348] round 3: 3 swaps kept, 0 undone, 0.00 uW saved, setup -3.8 ps at func_ss, hold 1.3 ps at func_ff, after 11.9 min
+    [INFO FLW-0353] round 1, pass 1: 1 setup and 0 hold endpoints below, 1 swaps undone
+    [INFO FLW-0353] round 1, pass 2: 1 setup and 0 hold endpoints below, 1 swaps undone
+    [INFO FLW-0353] round 1, pass 3: 1 setup and 0 hold endpoints below, 1 swaps undone
+    [INFO FLW-0353] round 1, pass 4: 1 setup and 0 hold endpoints below, 5 swaps undone
+    [INFO FLW-0348] round 1: 23451 swaps kept, 8 undone, 169.97 uW saved, setup 25.8 ps at func_ss, hold 4.5 ps at func_ff, after 10.2 min
+    [INFO FLW-0348] round 2: 1302 swaps kept, 0 undone, 1.17 uW saved, setup 25.8 ps at func_ss, hold 4.5 ps at func_ff, after 11.0 min
+    [INFO FLW-0348] round 3: 4 swaps kept, 0 undone, 0.00 uW saved, setup 25.8 ps at func_ss, hold 4.5 ps at func_ff, after 11.3 min
 
-``make vt`` took 14.8 minutes with 4 threads: 2.7 to load the libraries, the layout and both
-modes, 2.8 to time the known-risk paths, 0.3 to order the logic cells, 4.1 to time every
-candidate in its three flavours, 2.0 for the three rounds, 2.6 for the closing figures and the
-database, DEF and netlist, and 14 s for the GDS.
+``make vt`` took 14 minutes with 4 threads, and 14 s more for the GDS.
 
 Sign-off command
 ----------------
 
-``signoff run`` with a copy of ``signoff/quitman_vt.toml`` that named the two databases by their
-paths outside the checkout ran ``--only frozen,slack`` on the recovered database and ``--only
-slack,clocks`` on the closed one, each with 4 cores::
+``signoff run signoff/quitman_vt.toml --record``, run by ``make signoff`` on the recovered
+database with the closed database as the frozen start, took about 18 minutes and gave::
 
-    PASS  frozen       25 of 25 items passed, 134 s
-    FAIL  slack        41 of 42 items passed, 373 s
-            fail output_setup/func/SS: -0.000882 ns (at least 0), u_bus_pipe/bus_out_sample[142]$_SDFF_PP0_/QN to bus_out_sample[142]; 1 of 313 endpoints miss, by 0.000882 ns in all
+    PASS  frozen       25 of 25 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    SIGNOFF PASS quitman-vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The frozen check counted 23,191 cells resized and none added, removed or moved, and no net
-rerouted.
+The frozen check counted no change of logic, clock tree, placement, pins or any layer, and the
+goals counted no cell added, removed or moved and no net rerouted.
 
-.. list-table:: Sign-off slack in ps
+.. list-table:: Sign-off figures in ps, or as stated
    :header-rows: 1
 
    * - Item
-     - Closed
-     - Recovered
-   * - setup/func/SS, registers
-     - +18.0
-     - +19.6
-   * - output_setup/func/SS
-     - -0.9
-     - -0.9
-   * - setup/func/TT, registers
-     - +212.6
-     - +208.5
-   * - setup/func/FF, registers
-     - +265.2
-     - +262.8
+     - Closed (quitman)
+     - Recovered (quitman-vt)
+   * - setup/func/SS
+     - +23.9
+     - +25.8
+   * - setup/func/TT
+     - +220.1
+     - +216.5
+   * - setup/func/FF
+     - +272.5
+     - +270.5
    * - hold/func/SS
-     - +20.8
-     - +20.8
+     - +34.0
+     - +34.0
    * - hold/func/TT
-     - +17.0
-     - +17.0
+     - +21.9
+     - +23.2
    * - hold/func/FF
-     - +1.1
-     - +1.1
-   * - hold/shift/FF
-     - +1.1
-     - +1.1
-   * - output_setup/shift/SS
-     - +3,380.6
-     - +3,315.4
+     - +1.7
+     - +6.3
+   * - slew at SS, worst pin
+     - 295.1
+     - 317.3
+   * - port skew at TT, core_clk
+     - 46.3
+     - 46.3
+   * - power in the workload at TT (mW)
+     - 86.3
+     - 85.4
+   * - leakage at TT (mW), goal at most 1.345
+     -
+     - 1.177
 
-The one miss, 0.9 ps at ``bus_out_sample[142]``, is the closed database's own (run R07 records
-it at -16.4 ps with the flow's constraints). Its path runs from a stage 2 flop through an RVT
-``INVx1`` and an LVT port buffer, none of which the recovery touches. The clock check ran on the
-first run of the recovery, one swap apart from this one, and gave the same figures as on the
-closed database: latency 512 ps, skew 139 ps, port skew 90.6 ps, and one clock pin over the
-60 ps slew limit at TT (113 ps at ``u_lms/delay_line[222]``) in both.
+Every other check passed in both, with the same bench, gate simulation, equivalence, DRC, LVS and
+IR drop results (1.45% and 1.18% on the recovered database).
 
 Development
 -----------
@@ -511,12 +506,12 @@ clock gate of the partial counters. The registers behind every clock gate were u
 mode. With the enable left free, the two agree within 1 ps in the shift mode (-23.5 against
 -23.9 ps at SS, -13.1 against -12.6 ps at FF, on that database).
 
-Not run
--------
-
-The rest of the sign-off configuration was not run on the recovered database: bench, gate
-simulation, equivalence, structure, crossings, placement, routing, DRC, LVS, power, IR drop and
-the goals (only the lock check passed, on the configuration alone). The leakage goal of 1.345 mW
-rests on the recovery's own count of the closed database, not on the sign-off command's power
-check, which was not run on either database. ``runs/signoff.csv`` has no figures of
-``quitman-vt`` yet, so its record check will fail until a run with ``--record``.
+On run R07's routed database the recovery took SLVT from 23.0% to 0.3% and cell leakage at TT
+from 185.4 to 14.7 uW. On run R08's it swapped nothing: its first round left
+``u_history/g_level[4].row[6]``, which started at 5.4 ps below the 15 ps margin, 0.27 ps lower,
+with no swap on the endpoint's worst path. Taken one at a time, the swaps of the endpoint's fan-in
+cone showed the cause, an LVT to RVT swap of a buffer two levels back (``u_history/place8045``),
+whose slower edge on the side input of the path's last gate raised that gate's output slew and
+the register's setup time by 0.28 ps. The undo by fan-in cone came from this, and with it the
+recovery kept 23,321 swaps on R08's database (SLVT 23.1% to 0.3%, cell leakage 185.3 to
+14.5 uW).

@@ -8,23 +8,22 @@ delay search correlates the observation with the dither to find the observation 
 holds nine SRAMs: four history register files, four correlation register files and one profile
 RAM. It is configured over a 250 MHz register port and carries eight scan chains.
 
-![Routed layout, run R08](runs/r08_final.png)
+![Routed layout, run R09](runs/r09_final.png)
 
-The picture shows the routed design of run R08 (200.9 x 125.6 um), with cells coloured by unit and
+The picture shows the routed design of run R09 (200.9 x 125.6 um), with cells coloured by unit and
 the clock tree, repair and hold buffers in grey. The bus stages sit in bands at the west and east
 edges, the history macros beside stage 1, the correlation macros beside stage 2, the profile SRAM
 in the north-east corner with the dither correlator west of it, and the predictor, weights and
 engine control in the middle.
 
-**Status: not signed off.** Run R08, a full sign-off from a clean checkout (commit 129fd4e for
-the layout), gave SIGNOFF FAIL by a few ps and pins: setup misses by 0.2 ps at SS on one
-endpoint, hold by 2.4 ps at FF on five, 7 pins exceed the slew limit at SS, and `scan_in[7]` has
-no port buffer. The other 26 checks pass in both modes at SS, TT and FF, among them the clock
-tree (39.5 ps of clock slew, 34.5 ps of port skew), static IR drop (1.48% and 1.16%), DRC, LVS,
-gate simulation and equivalence. The four-state check of the final netlist fails on `scan_out`,
-and the Vt recovery swapped nothing on this database, so its own sign-off (`quitman-vt`) fails
-the same items and misses its leakage goal by 0.013 mW. Each miss stands in `signoff/pending` with
-its cause (`runs/r08_full_signoff.rst`).
+**Status: signed off by the command, one own check open.** Run R09, a full `make signoff` from a
+clean checkout (commit 630800a for the layout), gave SIGNOFF PASS for the closed database
+(`quitman`, 28 checks) and for the database after the Vt recovery (`quitman-vt`, 29 checks,
+frozen start and leakage goal included). The scan shift simulation and the target check pass.
+The four-state check of the final netlist fails: part of `scan_out[7:4]` turns unknown after the
+core leaves reset, because three chains end on correlation registers that take unknown values
+once the unit runs. It stands in `signoff/pending`. Release 1.0 has not been made
+(`runs/r09_full_signoff.rst`).
 
 ## RTL freeze
 
@@ -38,31 +37,32 @@ review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
-Figures are from run R08 (clean checkout of 215759d, with the commits to 129fd4e pulled in before
+Figures are from run R09 (clean checkout of 630800a, with the commits to a54f1e5 pulled in before
 the stages they touch, RTL of fb0d5ab) unless stated. Timing is extracted, with 5% OCV and the
 SRAMs' typical-only views taken 10% each way, so paths through the SRAMs are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | -0.2 ps at SS on one endpoint, +180 ps at TT, +258 ps at FF; open |
-| Hold | met at every corner | -2.4 ps at FF (5 endpoints), +1.2 ps at TT, +3.7 ps at SS; open |
-| Port registers | within 50 ps of the mean clock arrival | 34.5 ps at worst (33.6 at SS, 31.9 at TT, 30.8 at FF); insertion delay 497 ps at SS |
-| Clock slew | 60 ps at TT | 39.5 ps |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +23.9 ps at SS, +220 ps at TT, +273 ps at FF |
+| Hold | met at every corner | +34.0 ps at SS, +21.9 ps at TT, +1.7 ps at FF |
+| Port registers | within 50 ps of the mean clock arrival | 46.3 ps at worst (44.1 at SS, 46.3 at TT, 46.2 at FF); insertion delay 505 ps at SS |
+| Clock slew | 60 ps at TT | 38.1 ps |
 | Sample bus latency | exactly 2 cycles | 2 (bench) |
 | Observation samples consumed | 1,000 per 1,000 cycles | 1,000 (bench) |
 | LMS loop | at most 5 cycles | 5 (bench) |
-| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 73,282 after synthesis, 77,185 in the final layout (1.053 times), both within their bars |
+| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 73,282 after synthesis, 77,995 in the final layout (1.064 times), both within their bars |
 | Starting utilization | 52% | 52.06% |
 | Outline | 1.6:1, long side east-west | 200.880 x 125.550 um, 1.600:1 (die 25,220 um2, goal at most 25,221) |
 | Pin sides | bus west and east, observation north, register port south | as specified |
 | Routing | M1 to M7 for signals, M8 and M9 for power | routed with no violation; DRC and LVS pass |
 | Scan | full scan, eight chains | 8 chains of 1,174 to 1,175 flops; shift simulation of the final netlist: no mismatch |
-| Vt mix | SLVT at most 28%, RVT at least 30% | RVT 68.5%, LVT 8.4%, SLVT 23.1% of 77,185 cells; leakage at TT 184.6 uW in cells; the recovery swapped nothing on this database |
-| Static IR drop | within 3% per rail | 1.48% on VDD, 1.16% on VSS |
-| Electrical | Liberty's limits, a buffer at each switching port | 7 pins over 320 ps at SS (359 ps at worst); `scan_in[7]` unbuffered; open |
-| Power | (estimate) | 86.0 mW at TT in the workload, of which 57.8 mW the SRAMs' typical-only figures; leakage 1.36 mW |
+| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.4%, LVT 8.6%, SLVT 22.9% of 77,995 cells, 186.5 uW of cell leakage at TT; after the Vt recovery: RVT 93.8%, LVT 5.9%, SLVT 0.3%, 15.4 uW, with 25.8 ps of setup at SS |
+| Static IR drop | within 3% per rail | 1.45% on VDD, 1.18% on VSS |
+| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit (295 ps of slew at SS at worst); every switching port buffered |
+| Power | (estimate) | 86.3 mW at TT in the workload, of which 57.8 mW the SRAMs' typical-only figures; 85.4 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, failed slack and electrical |
+| Leakage after the Vt recovery | below the closed database's 1.346 mW (goal at most 1.345) | 1.177 mW (quitman-vt) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: quitman 28 checks, quitman-vt 29 checks |
 
 The cell count is 47% over the estimate of 50,000, so the plan's size is corrected to the flow's
 synthesis at RTL freeze, with a band for synthesis and one for the final layout (Quitman-SME
@@ -99,15 +99,20 @@ corners), then the scan shift simulation and the four-state reset check on the f
 `build/vt`, and `make vt-report`), its own sign-off (`signoff run signoff/quitman_vt.toml
 --record`, with the closed database as the frozen start) and `make handoff` from the recovered
 database. Every step runs even when an earlier one fails, and the last line counts them. In run
-R08 the flow took about 1 hour 50 minutes to GDS without the ECO on 15 shared cores with 8 flow
-threads, the sign-off command about 20 minutes, and the Vt recovery 19 minutes.
+R09 the flow took about 1 hour 35 minutes to GDS on 15 shared cores with 8 flow threads, the
+sign-off command about 15 minutes, the Vt recovery 12 minutes and its sign-off about 20.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make finish` (routed, filled and streamed; the ECO stage only with `QUITMAN_ECO=1`), `make handoff` (GDS, LEF,
+`make finish` (routed, ECO stage, filled and streamed), `make handoff` (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF at SS, TT and FF, and SDC for each mode and corner with the
 port budgets as numbers, each written in a session of its own and read back in a tool, under
 `build/handoff`; `HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_NETLIST` choose the layout), and the
 layout pictures `make place-image` and `make final-image`. Results go under `build/flow`.
+
+The ECO stage (`flow/eco.tcl`, ahead of the fill) reads the routed database with extracted
+parasitics at both corners. Where setup or hold is below 3 ps or a pin is over a slew or
+capacitance limit, it repairs those (setup by sizing alone), legalizes and routes again only the
+nets of the cells that changed or moved. On run R09's database it found nothing to repair.
 
 Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with
@@ -155,10 +160,9 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
     to the profile RAM. The extra response reaches the port within four core cycles of the
     cancel, when the same cancel has already cleared the port's core side, and no new request is
     accepted until the port has seen the core unblocked, so the response is dropped.
-- The ECO stage routes every signal net again, which takes about an hour (run R07). Routing only
-  the changed nets left hundreds of nets open.
-- The ECO estimates the wires of the buffers it inserts before they are routed. In run R07 it left
-  5 pins over the slew limit on two of them, which a second round would take.
+- The ECO stage makes one round. Tried on run R08's database, it cleared the 7 slew pins and
+  the setup and hold misses in 39 minutes, and left one new slew pin (326.7 ps) on a net that
+  routing had changed, which a second round would take (runs/r09_full_signoff.rst).
 - `duplicates` still lists the registered level loop shared by `history.sv` and `regen.sv` and
   the per-group flag copies of `corr_acc.sv` and `lms.sv`. Each holds named registers (some kept
   for timing), so folding them would need a new module and new register names; RTL freeze now
