@@ -151,9 +151,9 @@ an AND with ``scan_mode``, which holds the ports low outside scan test whatever 
 Vt recovery and hand-off
 ------------------------
 
-``make vt`` (14 minutes) kept 24,757 swaps in three rounds and undid 8: SLVT 22.9% to 0.3%, RVT
-68.4% to 93.8%, and cell leakage at TT 186.5 to 15.4 uW, with setup at SS 23.9 to 25.8 ps (Vt
-recovery on the routed database of run R09). ``signoff run signoff/quitman_vt.toml --record`` on
+``make vt`` (14 minutes) kept 24,757 swaps in three rounds and undid 8, and 23,457 cells changed
+flavour: SLVT 22.9% to 0.3%, RVT 68.4% to 93.8%, and cell leakage at TT 186.5 to 15.4 uW, with
+setup at SS 23.9 to 25.8 ps (Vt recovery on the routed database of run R09). ``signoff run signoff/quitman_vt.toml --record`` on
 that database gave SIGNOFF PASS with 29 checks, the frozen check and the goals among them:
 leakage 1.177 mW against at most 1.345, power in the workload 85.4 mW, setup +25.8 ps at SS and
 hold +6.3 ps at FF.
