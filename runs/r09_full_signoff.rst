@@ -63,11 +63,11 @@ Flow stages
    * - placement
      - 8
      - 8 chains of 1,174 to 1,175 flops, a port buffer on each ``scan_in`` and ``scan_out``;
-       2,675 buffers on 505 nets for slew at the 20% margin
+       154 buffers on 69 nets for slew at the 20% margin
    * - clock tree
      - 6
      - 25 leaves across a macro split by 31 copies of their buffer; 4,813 SI pins restitched,
-       303 isolated; 565 buffers on 243 nets for slew, 2,127 hold buffers
+       303 isolated; 2,127 hold buffers
    * - global route
      - 22
      - no overflow; 799 buffers on 359 nets for slew; setup +16.9 ps; 22 hold buffers
