@@ -482,18 +482,6 @@ dict for { chain elements } $chain_elements {
     lappend order {*}[dict get $by_leaf $leaf]
   }
 
-  # The chain ends on a register with a synchronous reset, the last one found, so that scan_out
-  # is known after a functional reset.
-  for {set index [expr { [llength $order] - 1 }]} {$index >= 0} {incr index -1} {
-    if { [regexp {\$_SDFFE?_P[PN][01]_$} [[lindex $order $index] getName]] } {
-      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-      break
-    }
-  }
-  if { $index < 0 } {
-    utl::error FLW 360 "scan chain $chain has no register with a synchronous reset to end on"
-  }
-
   set old_nets {}
   set previous $head_net
   foreach inst $order {
@@ -522,6 +510,36 @@ dict for { chain elements } $chain_elements {
 close $chain_list
 global_connect
 utl::info FLW 338 "scan chains taken leaf by leaf, $restitched scan inputs moved"
+
+# scan outputs held low outside scan test
+# The chains end on data registers, some of which take unknown SRAM words after a reset, so each
+# scan_out port buffer is fed through an AND with scan_mode.
+set mode_net [[$block findBTerm scan_mode] getNet]
+set mode_loads [$mode_net getITerms]
+if { [llength $mode_loads] == 1
+     && [regexp {^BUF} [[[[lindex $mode_loads 0] getInst] getMaster] getName]] } {
+  set mode_net [[[[lindex $mode_loads 0] getInst] findITerm Y] getNet]
+}
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+  if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+    utl::error FLW 360 "scan_out\[$chain\] has no port buffer"
+  }
+  set buffer [$driver getInst]
+  set buffer_input [$buffer findITerm A]
+  set chain_end [$buffer_input getNet]
+  set gated [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $mode_net
+  [$gate findITerm Y] connect $gated
+  $buffer_input disconnect
+  $buffer_input connect $gated
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+}
+global_connect
 
 # scan inputs fed from the output stage
 # The chain also takes the stage 2 flops, whose outputs drive the bus_out ports through an
