@@ -59,6 +59,34 @@ if { $hold < $eco_hold_margin } {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 
+# unbuffered inputs
+# Repair leaves a net that a port drives as it is, and buffer_ports skipped the inputs under
+# case analysis, so a signal input that meets logic directly gets a buffer at the port. The nets
+# behind these buffers have no extracted parasitics, so they are repaired on placement estimates,
+# with the flow's margins.
+if { $slews > 0 || $caps > 0 } {
+  set port_buffers 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set loads [$net getITerms]
+    if { [llength $loads] == 0 || ([llength $loads] == 1
+         && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]) } {
+      continue
+    }
+    lassign [$port getFirstPinLocation] placed x y
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "[$port getName]_buffer"
+    incr port_buffers
+  }
+  if { $port_buffers > 0 } {
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  }
+}
+
 # legalized, with every cell free to make room
 # With the other cells locked, the bus band had no free site near two resized buffers (DPL-0036).
 set changed {}
