@@ -512,8 +512,8 @@ global_connect
 utl::info FLW 338 "scan chains taken leaf by leaf, $restitched scan inputs moved"
 
 # scan outputs held low outside scan test
-# The chains end on data registers, some of which take unknown SRAM words after a reset, so each
-# scan_out port buffer is fed through an AND with scan_mode.
+# Some chains end on data registers that are unknown for a while after a reset, so each scan_out
+# port buffer is fed through an AND with scan_mode.
 set mode_net [[$block findBTerm scan_mode] getNet]
 set mode_loads [$mode_net getITerms]
 if { [llength $mode_loads] == 1
