@@ -86,9 +86,10 @@ foreach corner {ss ff} {
   if { [lsort $tree] ne {cfg_clk cfg_clk core_clk core_clk} } {
     error "$model gives insertion delay on {$tree}, not a minimum and a maximum on each clock"
   }
+  # scan_out is held low in the functional mode that the views cover, so it has no arc.
   foreach {name direction} $directions {
     set found [expr { [dict exists $roles $name] ? [dict get $roles $name] : {} }]
-    if { $direction eq "output" && "Reg Clk to Q" ni $found } {
+    if { $direction eq "output" && ![string match {scan_out*} $name] && "Reg Clk to Q" ni $found } {
       error "$model has no clock-to-output arc to $name"
     }
     if { [regexp {^(bus_in_|obs_sample|reg_req$)} $name]
