@@ -117,17 +117,17 @@ each share is 10.5 mV.
      - Value
      - Source
    * - Current per rail at the workload's power
-     - 123 mA (86.3 mW), an estimate, because 57.8 mW of it is the SRAM views' own figure
-     - run R09
+     - 123 mA (85.9 mW), an estimate, because 57.8 mW of it is the SRAM views' own figure
+     - run R10
    * - Current per rail with the SRAMs at the specification's 10.8 mW
      - 56 mA (39.5 mW)
      - run R05, cells 28.7 mW
    * - Drop in the macro, VDD
-     - 1.45% (10.2 mV), in the channel of the correlation group
-     - run R09
+     - 1.46% (10.2 mV), in the channel of the correlation group
+     - run R10
    * - Drop in the macro, VSS
-     - 1.18% (8.3 mV)
-     - run R09
+     - 1.16% (8.1 mV)
+     - run R10
 
 The drop analysis takes the SRAMs at 1.5 mW for each 128x64 macro, 1.0 mW for each 64x64 macro and
 0.8 mW for the 256x32 macro, 10.8 mW in all.
@@ -168,16 +168,16 @@ upconverter, the decimator and the DAC.
      - FF, 0.77 V, 0 C (ps)
      - Source
    * - ``core_clk``
-     - 505
-     - 263
-     - sign-off of run R09
+     - 492
+     - 255
+     - sign-off of run R10
    * - ``cfg_clk``
      - 114
-     - 56
-     - sign-off of run R09
+     - 57
+     - sign-off of run R10
 
 The Liberty views of ``make handoff`` carry the minimum and maximum of these paths, without
-on-chip variation. Those of run R09, written from the database after the Vt recovery, give for
+on-chip variation. Those of run R10, written from the database after the Vt recovery, give for
 the rising edge:
 
 .. list-table:: Insertion delay in the Liberty views, rising edge
@@ -187,11 +187,11 @@ the rising edge:
      - SS, minimum and maximum (ps)
      - FF, minimum and maximum (ps)
    * - ``core_clk``
-     - 318 and 493
-     - 174 and 281
+     - 302 and 440
+     - 166 and 251
    * - ``cfg_clk``
      - 69 and 76
-     - 37 and 42
+     - 38 and 42
 
 Port budgets
 ------------
@@ -240,7 +240,7 @@ of that register must be covered by the chip's paths.
 At each corner the registers on port paths are clocked within the sign-off bar of the mean
 arrival, which is 5% of the period with a floor of 30 ps. That is 50 ps for ``core_clk`` and
 200 ps for ``cfg_clk``. The clock tree aims at 30 ps for the ``core_clk`` ports, and the worst
-port register was 46.3 ps from the mean in run R09, a stage 1 register at TT.
+port register was 27.1 ps from the mean in run R10, a stage 2 register at SS.
 
 Each input, the clocks included, is timed as driven by a ``BUFx2_ASAP7_75t_R``, and each output as
 loaded with 5 fF. The chip must drive each input at least as strongly from close to the pin, and
@@ -396,7 +396,7 @@ Scan
 ----
 
 The macro has full scan in eight chains, from ``scan_in[k]`` to ``scan_out[k]``, of 1,174 to 1,175
-flops each (run R09), so a load takes 1,175 shift cycles, 11.75 us at 100 MHz. Chain 7 starts with
+flops each (run R10), so a load takes 1,175 shift cycles, 11.75 us at 100 MHz. Chain 7 starts with
 the ``cfg_clk`` flops, followed by a lockup latch (``DLLx1``) and ``core_clk`` flops.
 
 In shift, ``scan_mode`` and ``scan_en`` are 1, and ``core_clk`` and ``cfg_clk`` are both driven from
@@ -409,7 +409,7 @@ timed as a separate mode. The ``shift`` constraints of the hand-off give every p
 the tester clock.
 
 In functional operation ``scan_mode`` and ``scan_en`` must be held at 0. ``scan_in`` can be tied to
-0 and ``scan_out`` left open.
+0, and ``scan_out`` is then held low by a gate at each port and can be left open.
 
 The nine SRAMs, the reset synchronizers and the two-flop synchronizers of the crossings are not on
 the chains. The SRAMs are exercised only by functional use, such as a search followed by a readout
@@ -428,30 +428,32 @@ views are typical only, and their power in it is the views' own figure, so the t
      - Before Vt recovery
      - After Vt recovery
    * - Power in the workload
-     - 86.3 mW, of which 57.8 mW in the SRAMs
-     - 85.4 mW
+     - 85.9 mW, of which 57.8 mW in the SRAMs
+     - 85.0 mW
    * - Leakage, standard cells
-     - 186.5 uW
-     - 15.4 uW
+     - 185.9 uW
+     - 13.9 uW
    * - Leakage, SRAM views
      - 1,160 uW
      - 1,160 uW
    * - RVT, share of cells (at least 30%)
-     - 68.4%
-     - 93.8%
+     - 68.2%
+     - 94.4%
    * - LVT, share of cells
      - 8.6%
-     - 5.9%
+     - 5.4%
    * - SLVT, share of cells (at most 28%)
-     - 22.9%
-     - 0.3%
+     - 23.3%
+     - 0.2%
    * - Cells in the layout
-     - 77,995
-     - 77,995
+     - 76,772
+     - 76,772
 
-All figures are from run R09, before and after its Vt recovery (Vt recovery on the routed
-database of run R09). The recovery changes only the flavour of logic cells, so the layout, the
-pins and the clock tree are the same in both, and setup at SS reads 23.9 and 25.8 ps.
+All figures are from run R10, before and after its Vt recovery. The recovery changes only the
+flavour of logic cells, so the layout, the pins and the clock tree are the same in both, and setup
+at SS reads 7.8 and 10.1 ps. After the recovery one pin on the bus crossing exceeds the slew
+limit at SS (329.8 ps against 320), so that database is not signed off. The method and the figures by unit and path are given for run R09
+in Vt recovery on the routed database of run R09.
 
 Eight copies per transceiver
 ----------------------------

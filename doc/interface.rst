@@ -129,7 +129,7 @@ Ports
      - 8
      -
      - south
-     - chain outputs
+     - chain outputs, held low while ``scan_mode`` is 0
 
 External delays are 400 ps on ``bus_in_*``, 500 ps on ``bus_out_*``, 550 ps on ``obs_sample`` and
 1.6 ns on the register port, each counted from the mean clock arrival at the registers.

@@ -107,3 +107,13 @@ given only where the run reached the stage that measures them.
      - 0
      - 10,556 cells, 23,829 core
      - full sign-off from a clean checkout; scan port buffers, slew margins, ECO stage
+   * - R10
+     - fe1476d to dc83956
+     - GDS, SIGNOFF PASS
+     - +7.8
+     - 0
+     - +11.2 at FF
+     - 0
+     - 0
+     - 10,459 cells, 23,829 core
+     - scan outputs held low outside scan test; ECO port buffer on scan_mode; quitman-vt one slew pin

@@ -8,22 +8,25 @@ delay search correlates the observation with the dither to find the observation 
 holds nine SRAMs: four history register files, four correlation register files and one profile
 RAM. It is configured over a 250 MHz register port and carries eight scan chains.
 
-![Routed layout, run R09](runs/r09_final.png)
+![Routed layout, run R10](runs/r10_final.png)
 
-The picture shows the routed design of run R09 (200.9 x 125.6 um), with cells coloured by unit and
+The picture shows the routed design of run R10 (200.9 x 125.6 um), with cells coloured by unit and
 the clock tree, repair and hold buffers in grey. The bus stages sit in bands at the west and east
 edges, the history macros beside stage 1, the correlation macros beside stage 2, the profile SRAM
 in the north-east corner with the dither correlator west of it, and the predictor, weights and
 engine control in the middle.
 
-**Status: signed off by the command, one own check open.** Run R09, a full `make signoff` from a
-clean checkout (commit 630800a for the layout), gave SIGNOFF PASS for the closed database
-(`quitman`, 28 checks) and for the database after the Vt recovery (`quitman-vt`, 29 checks,
-frozen start and leakage goal included). The scan shift simulation and the target check pass.
-The four-state check of the final netlist fails: part of `scan_out[7:4]` turns unknown after the
-core leaves reset, because three chains end on correlation registers that take unknown values
-once the unit runs. It stands in `signoff/pending`. Release 1.0 has not been made
-(`runs/r09_full_signoff.rst`).
+**Status: the closed database is signed off; the Vt-recovered one misses by one slew pin.** Run
+R10, a `make signoff` from a clean checkout, gave SIGNOFF PASS for the closed database
+(`quitman`, 28 checks, and 29 with the release bars and the record check), and every own script
+passes: the scan shift simulation, the four-state reset check, the target check and the
+hand-off read-back. The functional constraints were corrected once during the run and the
+sign-off command run again on the same layout. The database after the Vt recovery
+(`quitman-vt`) passes every check but one: a pin on the bus crossing reaches 329.8 ps of slew at
+SS against 320, because the recovery does not judge slew. It stands in `signoff/pending`, so
+release 1.0 has not been made. Run R09, one commit earlier in the flow, passed both
+configurations but failed the four-state check (`runs/r10_full_signoff.rst`,
+`runs/r09_full_signoff.rst`).
 
 ## RTL freeze
 
@@ -37,32 +40,32 @@ review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
-Figures are from run R09 (clean checkout of 630800a, with the commits to a54f1e5 pulled in before
-the stages they touch, RTL of fb0d5ab) unless stated. Timing is extracted, with 5% OCV and the
+Figures are from run R10 (clean checkout with the flow of fe1476d, the ECO stage of d1dfff4 and the
+functional constraints of dc83956, RTL of fb0d5ab) unless stated. Timing is extracted, with 5% OCV and the
 SRAMs' typical-only views taken 10% each way, so paths through the SRAMs are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +23.9 ps at SS, +220 ps at TT, +273 ps at FF |
-| Hold | met at every corner | +34.0 ps at SS, +21.9 ps at TT, +1.7 ps at FF |
-| Port registers | within 50 ps of the mean clock arrival | 46.3 ps at worst (44.1 at SS, 46.3 at TT, 46.2 at FF); insertion delay 505 ps at SS |
-| Clock slew | 60 ps at TT | 38.1 ps |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +7.8 ps at SS, +230 ps at TT, +281 ps at FF |
+| Hold | met at every corner | +37.4 ps at SS, +22.1 ps at TT, +11.2 ps at FF |
+| Port registers | within 50 ps of the mean clock arrival | 27.1 ps at worst (27.1 at SS, 23.2 at TT, 24.4 at FF); insertion delay 492 ps at SS |
+| Clock slew | 60 ps at TT | 39.1 ps |
 | Sample bus latency | exactly 2 cycles | 2 (bench) |
 | Observation samples consumed | 1,000 per 1,000 cycles | 1,000 (bench) |
 | LMS loop | at most 5 cycles | 5 (bench) |
-| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 73,282 after synthesis, 77,995 in the final layout (1.064 times), both within their bars |
+| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 73,282 after synthesis, 76,772 in the final layout (1.048 times), both within their bars |
 | Starting utilization | 52% | 52.06% |
 | Outline | 1.6:1, long side east-west | 200.880 x 125.550 um, 1.600:1 (die 25,220 um2, goal at most 25,221) |
 | Pin sides | bus west and east, observation north, register port south | as specified |
 | Routing | M1 to M7 for signals, M8 and M9 for power | routed with no violation; DRC and LVS pass |
 | Scan | full scan, eight chains | 8 chains of 1,174 to 1,175 flops; shift simulation of the final netlist: no mismatch |
-| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.4%, LVT 8.6%, SLVT 22.9% of 77,995 cells, 186.5 uW of cell leakage at TT; after the Vt recovery: RVT 93.8%, LVT 5.9%, SLVT 0.3%, 15.4 uW, with 25.8 ps of setup at SS |
-| Static IR drop | within 3% per rail | 1.45% on VDD, 1.18% on VSS |
-| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit (295 ps of slew at SS at worst); every switching port buffered |
-| Power | (estimate) | 86.3 mW at TT in the workload, of which 57.8 mW the SRAMs' typical-only figures; 85.4 mW after the Vt recovery |
+| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.2%, LVT 8.6%, SLVT 23.3% of 76,772 cells, 185.9 uW of cell leakage at TT; after the Vt recovery: RVT 94.4%, LVT 5.4%, SLVT 0.2%, 13.9 uW, with 10.1 ps of setup at SS |
+| Static IR drop | within 3% per rail | 1.46% on VDD, 1.16% on VSS |
+| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit (294 ps of slew at SS at worst); every switching port buffered |
+| Power | (estimate) | 85.9 mW at TT in the workload, of which 57.8 mW the SRAMs' typical-only figures; 85.0 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
-| Leakage after the Vt recovery | below the closed database's 1.346 mW (goal at most 1.345) | 1.177 mW (quitman-vt) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: quitman 28 checks, quitman-vt 29 checks |
+| Leakage after the Vt recovery | below the closed database's 1.346 mW (goal at most 1.345) | 1.175 mW (quitman-vt) |
+| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 checks; 29 with the release bars); quitman-vt: SIGNOFF FAIL, one slew pin at SS (329.8 ps) |
 
 The cell count is 47% over the estimate of 50,000, so the plan's size is corrected to the flow's
 synthesis at RTL freeze, with a band for synthesis and one for the final layout (Quitman-SME
@@ -100,7 +103,8 @@ corners), then the scan shift simulation and the four-state reset check on the f
 --record`, with the closed database as the frozen start) and `make handoff` from the recovered
 database. Every step runs even when an earlier one fails, and the last line counts them. In run
 R09 the flow took about 1 hour 35 minutes to GDS on 15 shared cores with 8 flow threads, the
-sign-off command about 15 minutes, the Vt recovery 12 minutes and its sign-off about 20.
+sign-off command about 15 minutes, the Vt recovery 14 minutes and its sign-off about 20, and
+`make signoff` 2 hours 51 minutes in all.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make finish` (routed, ECO stage, filled and streamed), `make handoff` (GDS, LEF,
@@ -112,7 +116,10 @@ layout pictures `make place-image` and `make final-image`. Results go under `bui
 The ECO stage (`flow/eco.tcl`, ahead of the fill) reads the routed database with extracted
 parasitics at both corners. Where setup or hold is below 3 ps or a pin is over a slew or
 capacitance limit, it repairs those (setup by sizing alone), legalizes and routes again only the
-nets of the cells that changed or moved. On run R09's database it found nothing to repair.
+nets of the cells that changed or moved. A signal input that meets logic directly, as
+`scan_mode` does because buffer_ports skips inputs under case analysis, first gets a buffer at
+its port. On run R09's database the stage found nothing to repair, and on run R10's it repaired
+18 slew pins in 23 minutes.
 
 Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with
@@ -160,6 +167,9 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
     to the profile RAM. The extra response reaches the port within four core cycles of the
     cancel, when the same cancel has already cleared the port's core side, and no new request is
     accepted until the port has seen the core unblocked, so the response is dropped.
+- The Vt recovery judges setup and hold after each round but not the slew limit. On run R10's
+  database it took one pin on the bus crossing from 293.8 to 329.8 ps at SS, which fails
+  `quitman-vt`'s electrical check.
 - The ECO stage makes one round. Tried on run R08's database, it cleared the 7 slew pins and
   the setup and hold misses in 39 minutes, and left one new slew pin (326.7 ps) on a net that
   routing had changed, which a second round would take (runs/r09_full_signoff.rst).
