@@ -61,7 +61,7 @@ SRAMs' typical-only views taken 10% each way, so paths through the SRAMs are est
 | Scan | full scan, eight chains | 8 chains of 1,174 to 1,175 flops; shift simulation of the final netlist: no mismatch |
 | Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.2%, LVT 8.6%, SLVT 23.3% of 76,772 cells, 185.9 uW of cell leakage at TT; after the Vt recovery: RVT 94.4%, LVT 5.4%, SLVT 0.2%, 13.9 uW, with 10.1 ps of setup at SS |
 | Static IR drop | within 3% per rail | 1.46% on VDD, 1.16% on VSS |
-| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit (294 ps of slew at SS at worst); every switching port buffered |
+| Electrical | Liberty's limits, a buffer at each switching port | closed: no pin over a limit (294 ps of slew at SS at worst); after the Vt recovery one pin at 329.8 ps at SS; every switching port buffered |
 | Power | (estimate) | 85.9 mW at TT in the workload, of which 57.8 mW the SRAMs' typical-only figures; 85.0 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
 | Leakage after the Vt recovery | below the closed database's 1.346 mW (goal at most 1.345) | 1.175 mW (quitman-vt) |
