@@ -29,6 +29,10 @@ set setup_margin [setting VT_SETUP_MARGIN 15]
 set hold_margin [setting VT_HOLD_MARGIN 10]
 set max_rounds [setting VT_ROUNDS 12]
 
+# Slew is held this far below Liberty's limit in ps, a tenth of the library's 320 ps, and
+# capacitance within its limit.
+set slew_margin [setting VT_SLEW_MARGIN 32]
+
 # The delay that a swap adds is measured with every candidate swapped at once, and is then taken
 # 1.2 times, for the slower edge that it hands to the next stage.
 set delay_factor 1.2
@@ -155,6 +159,112 @@ set start_below(max) [endpoints_below max $setup_margin]
 set start_below(min) [endpoints_below min $hold_margin]
 utl::info FLW 342 "[dict size $start_below(max)] endpoints below the setup margin and\
   [dict size $start_below(min)] below the hold margin at the start"
+
+# electrical
+# A swap changes the drive of a cell and the load of its inputs, and so the slew on its nets and
+# the capacitance limit of its outputs; fanout does not change. Liberty's slew and capacitance
+# checks are read from the timer's report over every scene, where each pin appears once with its
+# worst scene. Each check is a dictionary from the kind and pin to the limit, the value and the
+# slack. A line that does not parse stops the recovery.
+proc parse_electrical { text } {
+  set found {}
+  set kind ""
+  set lines [split $text \n]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [string trim [lindex $lines $index]]
+    if { $line eq "" } {
+      continue
+    }
+    switch -regexp -matchvar heading -- $line {
+      {^max (slew|capacitance)$} {
+        set kind [lindex $heading 1]
+        set expected {{^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} {^-+$}}
+        foreach pattern $expected {
+          incr index
+          while { $index < [llength $lines] && [string trim [lindex $lines $index]] eq "" } {
+            incr index
+          }
+          if { ![regexp $pattern [string trim [lindex $lines $index]]] } {
+            error "unexpected heading in the $kind check: [lindex $lines $index]"
+          }
+        }
+        continue
+      }
+    }
+    if { $kind eq "" || ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} \
+      $line -> pin limit value slack] } {
+      error "unparsed line in the electrical checks: $line"
+    }
+    dict set found [list $kind $pin] [list $limit $value $slack]
+  }
+  return $found
+}
+
+proc electrical_report { arguments } {
+  sta::redirect_string_begin
+  if { [catch { report_check_types {*}$arguments } message] } {
+    sta::redirect_string_end
+    error $message
+  }
+  return [parse_electrical [sta::redirect_string_end]]
+}
+
+# margin of each kind, in its limit's units
+proc electrical_margin { kind } {
+  return [expr { $kind eq "slew" ? $::slew_margin : 0.0 }]
+}
+
+# every pin within the margin of its limit
+# The report sorts the slew checks by slack and gives the first of them, so it is read again with
+# more until the last is above the margin. The capacitance checks are read as violators.
+proc electrical_close { } {
+  set found [electrical_report {-max_capacitance -violators -max_count 1000000}]
+  for {set count 500} {1} {set count [expr { $count * 2 }]} {
+    if { $count > 1024000 } {
+      error "more pins within the slew margin than the report gives"
+    }
+    sta::redirect_string_begin
+    if { [catch { report_check_types -max_slew -max_count $count } message] } {
+      sta::redirect_string_end
+      error $message
+    }
+    set slews [parse_electrical [sta::redirect_string_end]]
+    if { [dict size $slews] < $count
+         || [lindex [dict get $slews [lindex [dict keys $slews] end]] 2] >= $::slew_margin } {
+      break
+    }
+  }
+  dict for {key value} $slews {
+    if { [lindex $value 2] < $::slew_margin } {
+      dict set found $key $value
+    }
+  }
+  return $found
+}
+
+# slack of one pin's check in its limit's units
+proc electrical_slack { kind name } {
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" || $pin eq "" } {
+    error "no pin $name"
+  }
+  set found [electrical_report [list -max_slew -max_capacitance -net [get_nets -of_objects $pin] \
+    -max_count 100000]]
+  if { ![dict exists $found [list $kind $name]] } {
+    error "no $kind check on $name"
+  }
+  return [lindex [dict get $found [list $kind $name]] 2]
+}
+
+set start_electrical [electrical_close]
+set start_violating 0
+dict for {key value} $start_electrical {
+  if { [lindex $value 2] < 0 } {
+    incr start_violating
+  }
+}
+utl::info FLW 356 "[dict size $start_electrical] pins within $slew_margin ps of their slew limit or\
+  over their capacitance limit, $start_violating over a limit, at the start"
 
 # Fill, decap, taps and endcaps have no timing and stay as they are, and the netlist leaves them
 # out as the flow does.
@@ -610,6 +720,24 @@ proc new_violations { } {
   return $found
 }
 
+# pins of the slew and capacitance checks below their margin, or below where they started if that
+# was lower, each as its kind, pin, slack and floor
+proc electrical_violations { } {
+  set found {}
+  dict for {key value} [electrical_close] {
+    lassign $key kind name
+    lassign $value limit current slack
+    set floor [electrical_margin $kind]
+    if { [dict exists $::start_electrical $key] } {
+      set floor [expr { min($floor, [lindex [dict get $::start_electrical $key] 2] - $::noise) }]
+    }
+    if { $slack < $floor } {
+      lappend found [list $kind $name $slack $floor]
+    }
+  }
+  return $found
+}
+
 # cells on the worst path to an endpoint, with the other loads of its nets
 proc path_cells { side pin } {
   set names {}
@@ -679,10 +807,20 @@ proc fanin_cone { pin } {
   return $distances
 }
 
-# The round's swaps in the cone of a failing endpoint go back nearest first, one distance at a
-# time, until the endpoint is back at its floor. Each is then put back, farthest first, unless
-# the endpoint falls below its floor again. Returns the swaps that stay undone.
-proc undo_in_cone { side pin floor } {
+proc timing_holds { side pin floor } {
+  return [expr { [endpoint_slack $side $pin] >= $floor }]
+}
+
+proc electrical_holds { kind name floor } {
+  return [expr { [electrical_slack $kind $name] >= $floor }]
+}
+
+# The round's swaps in the cone of a failing pin go back nearest first, one distance at a time,
+# until the check holds again: an endpoint back at its floor, or a slew or capacitance back within
+# its margin. The nearest are the cells on the pin's own net, its driver and the other loads. Each
+# is then put back, farthest first, unless the check fails again. Returns the swaps that stay
+# undone.
+proc undo_in_cone { pin holds } {
   set by_distance {}
   dict for {name distance} [fanin_cone $pin] {
     if { [dict exists $::round_swaps $name] } {
@@ -695,7 +833,7 @@ proc undo_in_cone { side pin floor } {
       swap_to [dict get $::candidates $name] [lindex [dict get $::round_swaps $name] 0]
       lappend undone $name
     }
-    if { [endpoint_slack $side $pin] >= $floor } {
+    if { [{*}$holds] } {
       break
     }
   }
@@ -703,7 +841,7 @@ proc undo_in_cone { side pin floor } {
   foreach name [lreverse $undone] {
     lassign [dict get $::round_swaps $name] current flavour
     swap_to [dict get $::candidates $name] $flavour
-    if { [endpoint_slack $side $pin] < $floor } {
+    if { ![{*}$holds] } {
       swap_to [dict get $::candidates $name] $current
       lappend needed $name
     }
@@ -751,10 +889,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # A swap beside the path can fail an endpoint too. A slower edge on a side input raises the
   # output slew of the path cell, and with it the next delay or the setup time of a register, so
   # a path without swaps hands the failure to its fan-in cone.
+  # A pin that a round takes within its slew or capacitance margin sends the round's swaps in its
+  # cone back the same way, its own net first, once the endpoints of the pass are served.
   set undone 0
   for {set pass 1} {$pass <= 6} {incr pass} {
     set violations [new_violations]
-    if { [llength $violations] == 0 } {
+    if { [llength $violations] == 0 && [llength [electrical_violations]] == 0 } {
       break
     }
     set pass_undone 0
@@ -769,7 +909,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
       }
       if { [llength $suspects] == 0 } {
-        set needed [undo_in_cone $side $pin [expr { $slack + $shortfall }]]
+        set needed [undo_in_cone $pin [list timing_holds $side $pin [expr { $slack + $shortfall }]]]
         foreach name $needed {
           dict set candidates $name refused [concat [dict get $candidates $name refused] \
             [lindex [dict get $round_swaps $name] 1]]
@@ -794,9 +934,23 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         incr pass_undone
       }
     }
+    set electrical [electrical_violations]
+    foreach violation $electrical {
+      lassign $violation kind name slack floor
+      set needed [undo_in_cone [sta::find_pin $name] [list electrical_holds $kind $name $floor]]
+      foreach cell $needed {
+        dict set candidates $cell refused [concat [dict get $candidates $cell refused] \
+          [lindex [dict get $round_swaps $cell] 1]]
+        dict unset round_swaps $cell
+      }
+      incr pass_undone [llength $needed]
+      utl::info FLW 357 [format "round %d, pass %d: %s at %s %.2f from its limit, %d of its cone\
+        undone" $round $pass $kind $name $slack [llength $needed]]
+    }
     incr undone $pass_undone
     utl::info FLW 353 "round $round, pass $pass: [dict get $counts max] setup and\
-      [dict get $counts min] hold endpoints below, $pass_undone swaps undone"
+      [dict get $counts min] hold endpoints below and [llength $electrical] slew or capacitance\
+      pins within the margin, $pass_undone swaps undone"
     if { $pass_undone == 0 } {
       break
     }
@@ -804,13 +958,18 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # A failure that not even the fan-in cone explains ends the recovery, with that round undone.
   set violations [new_violations]
-  if { [llength $violations] > 0 } {
+  set electrical [electrical_violations]
+  if { [llength $violations] > 0 || [llength $electrical] > 0 } {
     dict for {name swap} $round_swaps {
       swap_to [dict get $candidates $name] [lindex $swap 0]
     }
     foreach violation [lrange $violations 0 9] {
       lassign $violation side endpoint slack
       utl::warn FLW 347 [format "round %d undone, %s slack %.1f ps at %s" $round $side $slack $endpoint]
+    }
+    foreach violation [lrange $electrical 0 9] {
+      lassign $violation kind name slack
+      utl::warn FLW 358 [format "round %d undone, %s slack %.2f at %s" $round $kind $slack $name]
     }
     break
   }
@@ -833,6 +992,23 @@ report_scenes start $start_slacks
 report_scenes end $end_slacks
 if { [llength [new_violations]] > 0 } {
   error "the recovered layout has endpoints below the margins"
+}
+set end_electrical [electrical_close]
+foreach kind {slew capacitance} {
+  foreach {label figures} [list start $start_electrical end $end_electrical] {
+    set worst ""
+    dict for {key value} $figures {
+      if { [lindex $key 0] eq $kind && ($worst eq "" || [lindex $value 2] < [lindex $worst 1]) } {
+        set worst [list [lindex $key 1] [lindex $value 2]]
+      }
+    }
+    if { $worst ne "" } {
+      utl::info FLW 359 "$label: worst $kind slack [lindex $worst 1] at [lindex $worst 0]"
+    }
+  }
+}
+if { [llength [electrical_violations]] > 0 } {
+  error "the recovered layout has slew or capacitance pins within the margin"
 }
 
 # figures for the report
