@@ -120,8 +120,41 @@ dict for {name net} $touched {
 }
 utl::info FLW 340 "ECO: [llength $changed] cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_3_eco_maze.log \
-  -verbose 1
+
+# Detailed routing can stop as it starts with DRT-1231, a pin without an access point, on a net
+# that was not touched (run R11: the scan input of a weight register). That net's wires are
+# destroyed too, and routing runs again, at most five times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/5_3_eco_maze.log -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if { $attempt >= 5 || [llength $pins] == 0 } {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+    if { $inst eq "NULL" } {
+      utl::error FLW 364 "ECO: no instance for the pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr { $split + 1 }] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::error FLW 365 "ECO: no net on the pin $pin"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 366 "ECO: $pin has no access point, the wires of [$net getName] destroyed,\
+      detailed routing run again"
+  }
+}
 if { ![design_is_routed] } {
   utl::error FLW 341 "the ECO left nets unrouted"
 }
