@@ -89,16 +89,36 @@ if { $slews > 0 || $caps > 0 } {
 
 # legalized, with every cell free to make room
 # With the other cells locked, the bus band had no free site near two resized buffers (DPL-0036).
+# A cell that only changed flavour in place (RVT, LVT and SLVT twins share their size, pins and
+# pin shapes) keeps its wires, as the Vt recovery does.
+proc flavour_base { name } {
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {} base
+  return $base
+}
 set changed {}
+set swapped 0
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $routed $name]
-       || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]
-       || [lindex [dict get $routed $name] 1] ne [$inst getLocation] } {
+  if { ![dict exists $routed $name] } {
     lappend changed $inst
+    continue
+  }
+  lassign [dict get $routed $name] master location
+  if { $location ne [$inst getLocation] } {
+    lappend changed $inst
+  } elseif { $master ne [[$inst getMaster] getName] } {
+    set before [[ord::get_db] findMaster $master]
+    if { [flavour_base $master] eq [flavour_base [[$inst getMaster] getName]]
+         && [$before getWidth] == [[$inst getMaster] getWidth]
+         && [$before getHeight] == [[$inst getMaster] getHeight] } {
+      incr swapped
+    } else {
+      lappend changed $inst
+    }
   }
 }
+utl::info FLW 367 "ECO: $swapped cells changed flavour in place and keep their wires"
 check_placement -verbose
 global_connect
 
