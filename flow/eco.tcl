@@ -11,8 +11,11 @@ if { ![info exists ::env(DONT_USE_CELLS)] || $::env(DONT_USE_CELLS) eq "" } {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # margins in ps
+# A repair is made when setup or hold is below 3 ps, and aims at 10 ps, since the stage routes the
+# whole block again (see below) and its slack then moves by a few ps.
 set eco_setup_margin 3
 set eco_hold_margin 3
+set eco_repair_margin 10
 
 # extracted parasitics, one SPEF read for each corner
 # Extraction runs in a session of its own, because in this one it would drop the router's patches
@@ -53,10 +56,10 @@ if { $slews > 0 || $caps > 0 } {
   repair_design -slew_margin 0 -cap_margin 0 -verbose
 }
 if { $setup < $eco_setup_margin } {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin $eco_repair_margin -skip_buffering -skip_gate_cloning -verbose
 }
 if { $hold < $eco_hold_margin } {
-  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  repair_timing -hold -hold_margin $eco_repair_margin -verbose
 }
 
 # unbuffered inputs
@@ -141,40 +144,26 @@ dict for {name net} $touched {
 utl::info FLW 340 "ECO: [llength $changed] cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Detailed routing can stop as it starts with DRT-1231, a pin without an access point, on a net
-# that was not touched (run R11: the scan input of a weight register). That net's wires are
-# destroyed too, and routing runs again, at most five times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/5_3_eco_maze.log -verbose 1 } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
+# detailed routing of the whole block
+# On run R11, detailed routing of only the touched nets stopped at its start at a pin of an
+# untouched cell (DRT-1231, a pin without an access point), and a second routing in the same
+# session left 103 violations at the ports. The first detailed routing of the block, from the
+# same pin access, had none. So every signal wire is destroyed, the global routing guides are
+# kept, and the block is routed again as the flow's detailed routing stage does it.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if { $attempt >= 5 || [llength $pins] == 0 } {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
-    if { $inst eq "NULL" } {
-      utl::error FLW 364 "ECO: no instance for the pin $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr { $split + 1 }] end]]
-    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-      utl::error FLW 365 "ECO: no net on the pin $pin"
-    }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    utl::info FLW 366 "ECO: $pin has no access point, the wires of [$net getName] destroyed,\
-      detailed routing run again"
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
+utl::info FLW 366 "ECO: $destroyed signal nets to route again"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_3_eco_maze.log \
+  -verbose 1
 if { ![design_is_routed] } {
   utl::error FLW 341 "the ECO left nets unrouted"
 }
