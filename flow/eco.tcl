@@ -93,7 +93,7 @@ if { $slews > 0 || $caps > 0 } {
 # legalized, with every cell free to make room
 # With the other cells locked, the bus band had no free site near two resized buffers (DPL-0036).
 # A cell that only changed flavour in place (RVT, LVT and SLVT twins share their size, pins and
-# pin shapes) keeps its wires, as the Vt recovery does.
+# pin shapes) keeps its nets' global routing; its wires go with all others below.
 proc flavour_base { name } {
   regsub {_ASAP7_75t_(R|L|SL)$} $name {} base
   return $base
@@ -121,11 +121,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 367 "ECO: $swapped cells changed flavour in place and keep their wires"
+utl::info FLW 367 "ECO: $swapped cells changed flavour in place and keep their global routing"
 check_placement -verbose
 global_connect
 
-# the nets of new, resized and moved cells are routed again
+# the nets of new, resized and moved cells get new global routing
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -141,7 +141,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 340 "ECO: [llength $changed] cells new, resized or moved, [dict size $touched] nets to route again"
+utl::info FLW 340 "ECO: [llength $changed] cells new, resized or moved, [dict size $touched] nets with new global routing"
 global_route -end_incremental
 
 # detailed routing of the whole block
