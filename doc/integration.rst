@@ -177,8 +177,8 @@ upconverter, the decimator and the DAC.
      - sign-off of run R10
 
 The Liberty views of ``make handoff`` carry the minimum and maximum of these paths, without
-on-chip variation. Those of run R10, written from the database after the Vt recovery, give for
-the rising edge:
+on-chip variation. Those of release 1.0 (run R13), written from the database after the Vt
+recovery, give for the rising edge:
 
 .. list-table:: Insertion delay in the Liberty views, rising edge
    :header-rows: 1
@@ -449,11 +449,11 @@ views are typical only, and their power in it is the views' own figure, so the t
      - 76,772
      - 76,772
 
-All figures are from run R10, before and after its Vt recovery. The recovery changes only the
-flavour of logic cells, so the layout, the pins and the clock tree are the same in both, and setup
-at SS reads 7.8 and 10.1 ps. After the recovery one pin on the bus crossing exceeds the slew
-limit at SS (329.8 ps against 320), so that database is not signed off. The method and the figures by unit and path are given for run R09
-in Vt recovery on the routed database of run R09.
+All figures are from release 1.0 (run R13: run R10's layout, before and after the Vt recovery
+of 747fcbe). The recovery changes only the flavour of logic cells, so the layout, the pins and the
+clock tree are the same in both. Setup at SS reads 7.8 and 10.1 ps, and the worst slew at SS
+293.8 and 292.7 ps against 320; both databases are signed off. The method and the figures by unit
+and path are given in Vt recovery on the routed database of run R10.
 
 Eight copies per transceiver
 ----------------------------

@@ -117,3 +117,33 @@ given only where the run reached the stage that measures them.
      - 0
      - 10,459 cells, 23,829 core
      - scan outputs held low outside scan test; ECO port buffer on scan_mode; quitman-vt one slew pin
+   * - R11
+     - 3186ca5 to 90cc0ac
+     - detailed route, ECO stopped
+     - -30.2 (routed)
+     -
+     - +11.7 (routed)
+     - 0
+     - 103 after the ECO
+     -
+     - stopped: ECO routing stopped at a pin without an access point (record R11 and R12)
+   * - R12
+     - 73a28ea to 90cc0ac
+     - GDS, sign-off FAIL (slack)
+     - +15.2 (routed)
+     -
+     - -1.8 at FF (1 endpoint)
+     - 0
+     - 0 (router)
+     -
+     - ECO routes the whole block again; one bus input misses hold (record R11 and R12)
+   * - R13
+     - 90cc0ac, layout of R10
+     - sign-off and release of R10's layout
+     - +7.8
+     - 0
+     - +11.2 at FF
+     - 0
+     - 0
+     - 10,459 cells, 23,829 core
+     - release 1.0: quitman and quitman-vt SIGNOFF PASS, both with --release (record Release 1.0)

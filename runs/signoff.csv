@@ -28,7 +28,7 @@ quitman-vt,exceptions,14
 quitman-vt,hold_slack_ns,0.011182
 quitman-vt,max_delays_ns,1
 quitman-vt,period_ns,1
-quitman-vt,power_mw,84.9712
+quitman-vt,power_mw,84.9714
 quitman-vt,setup_slack_ns,0.010084
 quitman-vt,synth_cells,73282
 quitman-vt,timed_endpoints,39804

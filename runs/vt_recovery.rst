@@ -1,4 +1,4 @@
-Vt recovery on the routed database of run R09
+Vt recovery on the routed database of run R10
 ==============================================
 
 The closed layout takes LVT and SLVT freely in synthesis and repair. The recovery then swaps each
@@ -7,10 +7,10 @@ writes a database, netlist and GDS of its own. ``make vt`` runs it (``flow/vt_re
 and streams the GDS with the flow's own final step, merged with the cell GDS of all three
 flavours. ``signoff/quitman_vt.toml`` judges the result against the closed database.
 
-This record is of run R09: its signed-off routed database (``6_final.odb`` with the flow's
-``6_final.spef``, commit 630800a), and the recovery of commit a54f1e5, run by ``make signoff`` in
-the run's clean clone. The recovery was developed on the databases of runs R07 and R08 (see
-Development below).
+This record is of run R13: the signed-off routed database of run R10 (``6_final.odb`` with the
+flow's ``6_final.spef``, flow of fe1476d and ECO stage of d1dfff4), and the recovery of commit
+747fcbe, run by ``make vt`` in a clone of 90cc0ac whose ``build/flow`` was R10's. The recovery
+was developed on the databases of runs R07 to R10 (see Development below).
 
 Method
 ------
@@ -55,6 +55,18 @@ tried again farthest first, so that only those it needs stay undone. Only a fail
 cone does not explain undoes the whole round and ends the recovery. Rounds stop when one keeps
 fewer than 0.2% of the candidates.
 
+A swap also changes the drive of a cell, and with it the slew on the net that it drives and the
+capacitance limit of its output; its inputs load the net ahead with a slightly different
+capacitance. After the endpoints of each pass are served, the timer's slew and capacitance checks
+are read over all six mode and corner pairs. Where a pin has come within 32 ps of Liberty's slew
+limit (320 ps), or below its starting slack if that was lower, or over a capacitance limit, the
+round's swaps on its net (its driver and the other loads) go back first, then those further up its
+fan-in cone, one distance at a time, and each is tried again farthest first as for an endpoint. A
+pin that not even its cone explains undoes the round. The report's lines are parsed, and one that
+does not parse stops the recovery; a tclsh run of the parser on a line without its four fields and
+on a heading without its column titles stopped as it should. Fanout does not change with a swap
+and is not read.
+
 Margins
 -------
 
@@ -70,6 +82,12 @@ Margins
    * - hold, both modes
      - SS, TT, FF
      - 10 ps, or no loss below the starting slack
+   * - slew, every pin, both modes
+     - SS, TT, FF
+     - 32 ps under Liberty's limit, or no loss below the starting slack
+   * - capacitance, every output, both modes
+     - SS, TT, FF
+     - within Liberty's limit, or no loss below the starting slack
 
 On run R07's closed database the recovery's timer and the sign-off command differed by at most
 3.0 ps in the functional mode (setup at SS on ``bus_out_sample[142]``, from the reference register
@@ -134,35 +152,35 @@ with the libraries of each flavour.
      - Share (%)
      - Leakage (uW)
    * - RVT
-     - 53,385
-     - 68.4
-     - 6.5
-     - 73,142
-     - 93.8
+     - 52,330
+     - 68.2
+     - 6.4
+     - 72,464
+     - 94.4
      - 8.4
    * - LVT
-     - 6,736
+     - 6,590
      - 8.6
-     - 6.8
-     - 4,627
-     - 5.9
-     - 4.8
+     - 6.6
+     - 4,163
+     - 5.4
+     - 4.3
    * - SLVT
-     - 17,874
-     - 22.9
-     - 173.2
-     - 226
-     - 0.3
-     - 2.1
+     - 17,852
+     - 23.3
+     - 173.0
+     - 145
+     - 0.2
+     - 1.2
    * - all
-     - 77,995
+     - 76,772
      - 100.0
-     - 186.5
-     - 77,995
+     - 185.9
+     - 76,772
      - 100.0
-     - 15.4
+     - 13.9
 
-23,457 cells changed flavour. The 9 SRAMs leak 1,160.1 uW before and 1,160.1 uW after, an estimate from their typical-only models.
+23,601 cells changed flavour. The 9 SRAMs leak 1,160.1 uW before and 1,160.1 uW after, an estimate from their typical-only models.
 
 .. list-table:: Flavours and leakage at TT by unit
    :header-rows: 1
@@ -174,11 +192,11 @@ with the libraries of each flavour.
      - SLVT (%), closed / recovered
      - Leakage (uW), closed / recovered
    * - u_bus_pipe
-     - 3,460
-     - 59.1 / 90.0
-     - 28.4 / 9.8
-     - 12.5 / 0.2
-     - 6.6 / 1.0
+     - 3,173
+     - 57.5 / 94.2
+     - 29.3 / 5.6
+     - 13.3 / 0.1
+     - 6.3 / 0.7
    * - u_core_reset
      - 8
      - 75.0 / 87.5
@@ -186,65 +204,65 @@ with the libraries of each flavour.
      - 25.0 / 12.5
      - 0.0 / 0.0
    * - u_corr_acc
-     - 18,967
-     - 73.7 / 98.1
-     - 6.0 / 1.9
-     - 20.3 / 0.0
-     - 39.4 / 2.4
+     - 18,831
+     - 73.7 / 98.2
+     - 5.9 / 1.8
+     - 20.4 / 0.0
+     - 39.2 / 2.3
    * - u_ctrl
-     - 854
-     - 79.6 / 84.5
-     - 3.3 / 11.1
-     - 17.1 / 4.3
-     - 1.3 / 0.5
+     - 853
+     - 80.0 / 86.4
+     - 2.9 / 11.8
+     - 17.1 / 1.8
+     - 1.3 / 0.3
    * - u_dither_corr
-     - 4,775
+     - 4,773
      - 80.6 / 94.5
-     - 3.3 / 5.4
-     - 16.1 / 0.1
+     - 3.2 / 5.5
+     - 16.2 / 0.0
      - 7.4 / 0.8
    * - u_history
-     - 3,529
-     - 86.0 / 96.7
-     - 7.5 / 2.6
-     - 6.5 / 0.7
-     - 3.0 / 0.8
+     - 3,349
+     - 85.4 / 97.3
+     - 7.7 / 2.6
+     - 6.9 / 0.1
+     - 3.0 / 0.5
    * - u_lms
-     - 21,604
-     - 66.1 / 97.7
+     - 21,526
+     - 66.0 / 97.6
      - 6.2 / 2.1
-     - 27.7 / 0.2
-     - 57.5 / 3.0
+     - 27.7 / 0.3
+     - 57.5 / 3.1
    * - u_predictor
-     - 13,261
-     - 63.0 / 85.5
-     - 4.9 / 14.2
-     - 32.2 / 0.3
-     - 48.9 / 4.0
+     - 13,257
+     - 63.0 / 87.8
+     - 4.8 / 12.0
+     - 32.2 / 0.2
+     - 48.9 / 3.5
    * - u_reg_file
-     - 2,220
-     - 70.0 / 95.9
-     - 10.8 / 4.0
+     - 2,214
+     - 69.8 / 93.5
+     - 10.9 / 6.4
      - 19.3 / 0.1
-     - 3.9 / 0.3
+     - 3.9 / 0.4
    * - u_reg_port
-     - 511
-     - 76.9 / 99.6
-     - 1.6 / 0.4
-     - 21.5 / 0.0
+     - 510
+     - 76.9 / 99.4
+     - 1.6 / 0.6
+     - 21.6 / 0.0
      - 0.9 / 0.1
    * - u_regen
-     - 4,543
-     - 56.9 / 80.6
-     - 7.0 / 18.6
-     - 36.1 / 0.7
-     - 15.3 / 1.5
+     - 4,516
+     - 56.8 / 80.6
+     - 6.9 / 18.9
+     - 36.3 / 0.5
+     - 15.3 / 1.4
    * - top level
-     - 4,263
-     - 61.6 / 94.7
-     - 37.9 / 4.9
+     - 3,762
+     - 57.7 / 95.9
+     - 41.7 / 3.7
      - 0.5 / 0.4
-     - 2.3 / 1.0
+     - 2.2 / 0.9
 
 .. list-table:: Flavours and leakage at TT of the cells on the known-risk paths
    :header-rows: 1
@@ -256,29 +274,29 @@ with the libraries of each flavour.
      - SLVT (%), closed / recovered
      - Leakage (uW), closed / recovered
    * - LMS loop, weight update to residual sign
-     - 8,110
-     - 65.2 / 94.7
-     - 2.9 / 4.6
-     - 31.9 / 0.6
-     - 26.6 / 2.0
+     - 8,134
+     - 65.0 / 94.5
+     - 3.0 / 4.9
+     - 32.0 / 0.7
+     - 26.8 / 2.0
    * - predictor gather of the 126 weights
-     - 3,406
-     - 55.4 / 78.9
-     - 2.8 / 20.4
-     - 41.7 / 0.7
-     - 15.9 / 1.4
+     - 3,415
+     - 56.2 / 83.6
+     - 2.6 / 16.3
+     - 41.2 / 0.1
+     - 15.7 / 1.1
    * - bus stage 1 to stage 2
-     - 1,923
-     - 45.4 / 92.9
-     - 47.3 / 6.9
-     - 7.3 / 0.2
-     - 2.7 / 0.5
+     - 1,888
+     - 46.1 / 97.7
+     - 47.0 / 2.3
+     - 6.9 / 0.0
+     - 2.6 / 0.4
    * - delay-line reads into the regenerator
-     - 845
-     - 86.7 / 91.1
-     - 2.1 / 8.2
-     - 11.1 / 0.7
-     - 1.2 / 0.3
+     - 827
+     - 87.1 / 94.2
+     - 1.5 / 5.7
+     - 11.5 / 0.1
+     - 1.2 / 0.2
 
 .. list-table:: Worst slack in ps
    :header-rows: 1
@@ -292,197 +310,205 @@ with the libraries of each flavour.
    * - whole block
      - func_ss
      - setup
-     - +23.9
-     - +25.8
+     - +7.8
+     - +10.1
      - 
    * - whole block
      - func_ss
      - hold
-     - +34.0
-     - +34.0
+     - +37.3
+     - +38.4
      - estimate, SRAM on the path
    * - whole block
      - func_tt
+     - setup
+     - +209.4
+     - +207.7
+     - 
+   * - whole block
+     - func_tt
+     - hold
+     - +22.1
+     - +24.3
+     - 
+   * - whole block
+     - func_ff
+     - setup
+     - +282.6
+     - +280.6
+     - 
+   * - whole block
+     - func_ff
+     - hold
+     - +9.4
+     - +10.5
+     - estimate, SRAM on the path
+   * - whole block
+     - shift_ss
+     - setup
+     - +3368.1
+     - +3300.7
+     - 
+   * - whole block
+     - shift_ss
+     - hold
+     - +36.0
+     - +38.4
+     - estimate, SRAM on the path
+   * - whole block
+     - shift_tt
+     - setup
+     - +3555.5
+     - +3518.1
+     - 
+   * - whole block
+     - shift_tt
+     - hold
+     - +21.0
+     - +24.3
+     - 
+   * - whole block
+     - shift_ff
+     - setup
+     - +3663.2
+     - +3642.3
+     - 
+   * - whole block
+     - shift_ff
+     - hold
+     - +9.4
+     - +10.5
+     - estimate, SRAM on the path
+   * - LMS loop, weight update to residual sign
+     - func_ss
+     - setup
+     - +152.7
+     - +134.4
+     - 
+   * - LMS loop, weight update to residual sign
+     - func_ff
+     - hold
+     - +13.4
+     - +13.1
+     - 
+   * - predictor gather of the 126 weights
+     - func_ss
+     - setup
+     - +176.6
+     - +130.5
+     - 
+   * - predictor gather of the 126 weights
+     - func_ff
+     - hold
+     - +14.1
+     - +13.9
+     - 
+   * - bus stage 1 to stage 2
+     - func_ss
+     - setup
+     - +404.5
+     - +309.3
+     - 
+   * - bus stage 1 to stage 2
+     - func_ff
+     - hold
+     - +107.9
+     - +124.8
+     - 
+   * - delay-line reads into the regenerator
+     - func_ss
      - setup
      - +207.3
-     - +194.4
-     - 
-   * - whole block
-     - func_tt
-     - hold
-     - +21.8
-     - +22.5
-     - 
-   * - whole block
-     - func_ff
-     - setup
-     - +275.4
-     - +273.4
-     - 
-   * - whole block
-     - func_ff
-     - hold
-     - +4.0
-     - +4.5
-     - estimate, SRAM on the path
-   * - whole block
-     - shift_ss
-     - setup
-     - +3356.3
-     - +3289.5
-     - 
-   * - whole block
-     - shift_ss
-     - hold
-     - +34.0
-     - +34.0
-     - estimate, SRAM on the path
-   * - whole block
-     - shift_tt
-     - setup
-     - +3546.4
-     - +3509.4
-     - 
-   * - whole block
-     - shift_tt
-     - hold
-     - +21.1
-     - +22.5
-     - 
-   * - whole block
-     - shift_ff
-     - setup
-     - +3655.7
-     - +3634.9
-     - 
-   * - whole block
-     - shift_ff
-     - hold
-     - +3.0
-     - +4.5
-     - estimate, SRAM on the path
-   * - LMS loop, weight update to residual sign
-     - func_ss
-     - setup
-     - +177.4
-     - +121.8
-     - 
-   * - LMS loop, weight update to residual sign
-     - func_ff
-     - hold
-     - +13.0
-     - +12.6
-     - 
-   * - predictor gather of the 126 weights
-     - func_ss
-     - setup
-     - +125.5
-     - +101.1
-     - 
-   * - predictor gather of the 126 weights
-     - func_ff
-     - hold
-     - +10.9
-     - +10.8
-     - 
-   * - bus stage 1 to stage 2
-     - func_ss
-     - setup
-     - +349.7
-     - +257.8
-     - 
-   * - bus stage 1 to stage 2
-     - func_ff
-     - hold
-     - +93.8
-     - +113.9
-     - 
-   * - delay-line reads into the regenerator
-     - func_ss
-     - setup
-     - +143.5
-     - +135.6
+     - +147.4
      - 
    * - delay-line reads into the regenerator
      - func_ff
      - hold
-     - +20.4
-     - +20.4
+     - +17.4
+     - +17.4
      - 
 
-Slack is the recovery's own reading. SLVT falls from 22.9% to 0.3% of the cells and RVT rises
-from 68.4% to 93.8%, and the cells' leakage at TT falls from 186.5 to 15.4 uW. Setup at SS in the
-functional mode gains 1.9 ps, because the first round undid the swaps that cost it and the rest
-of the recovery sped up a side input of that path. The LMS loop keeps 121.8 ps of setup slack at
-SS and the gather 101.1 ps, with 0.6% and 0.7% of their cells left in SLVT. The shift setup loses
-up to 67 ps of its 3.4 ns. ``scripts/check_targets --leakage`` on the closed database of the same
-run counted RVT 68.4%, LVT 8.6%, SLVT 22.9% of 77,995 cells and 186.6 uW in the cells.
+Slack is the recovery's own reading. SLVT falls from 23.3% to 0.2% of the cells and RVT rises
+from 68.2% to 94.4%, and the cells' leakage at TT falls from 185.9 to 13.9 uW. Setup at SS in the
+functional mode reads 2.3 ps better after the recovery; the cause was not traced. The LMS loop
+keeps 134.4 ps of setup slack at SS and the gather 130.5 ps, with 0.7% and 0.1% of their cells
+left in SLVT. The shift setup loses up to 67 ps of its 3.4 ns. ``make check-targets`` on the
+closed database of the same run counted RVT 68.2%, LVT 8.6%, SLVT 23.3% of 76,772 cells and
+185.6 uW in the cells.
 
-Rounds::
+Rounds (the 57 lines of the first pass, one for each pin, are left out)::
 
-    [INFO FLW-0353] round 1, pass 1: 1 setup and 0 hold endpoints below, 1 swaps undone
-    [INFO FLW-0353] round 1, pass 2: 1 setup and 0 hold endpoints below, 1 swaps undone
-    [INFO FLW-0353] round 1, pass 3: 1 setup and 0 hold endpoints below, 1 swaps undone
-    [INFO FLW-0353] round 1, pass 4: 1 setup and 0 hold endpoints below, 5 swaps undone
-    [INFO FLW-0348] round 1: 23451 swaps kept, 8 undone, 169.97 uW saved, setup 25.8 ps at func_ss, hold 4.5 ps at func_ff, after 10.2 min
-    [INFO FLW-0348] round 2: 1302 swaps kept, 0 undone, 1.17 uW saved, setup 25.8 ps at func_ss, hold 4.5 ps at func_ff, after 11.0 min
-    [INFO FLW-0348] round 3: 4 swaps kept, 0 undone, 0.00 uW saved, setup 25.8 ps at func_ss, hold 4.5 ps at func_ff, after 11.3 min
+    [INFO FLW-0356] 1 pins within 32 ps of their slew limit or over their capacitance limit, 0 over a limit, at the start
+    [INFO FLW-0353] round 1, pass 1: 0 setup and 0 hold endpoints below and 57 slew or capacitance pins within the margin, 9 swaps undone
+    [INFO FLW-0348] round 1: 23598 swaps kept, 9 undone, 170.70 uW saved, setup 9.9 ps at func_ss, hold 10.5 ps at func_ff, after 13.0 min
+    [INFO FLW-0348] round 2: 1409 swaps kept, 0 undone, 1.28 uW saved, setup 10.1 ps at func_ss, hold 10.5 ps at func_ff, after 14.2 min
+    [INFO FLW-0348] round 3: 4 swaps kept, 0 undone, 0.00 uW saved, setup 10.1 ps at func_ss, hold 10.5 ps at func_ff, after 14.6 min
+    [INFO FLW-0359] start: worst slew slack 26.20 at u_bus_pipe/_1897_/A
+    [INFO FLW-0359] end: worst slew slack 27.26 at u_bus_pipe/_1897_/A
 
-``make vt`` took 14 minutes with 4 threads, and 14 s more for the GDS.
+The 57 pins of the first pass had come within 32 ps of the slew limit in that round; going back
+over them, nearest first, undid 9 swaps, and the rest then held. The worst slew, on the bus
+crossing where run R10's recovery had left 329.8 ps, is 292.7 ps at the end. ``make vt`` took 17
+minutes with 4 threads, beside other runs, and a few seconds more for the GDS.
 
 Sign-off command
 ----------------
 
-``signoff run signoff/quitman_vt.toml --record``, run by ``make signoff`` on the recovered
-database with the closed database as the frozen start, took about 18 minutes and gave::
+``signoff run signoff/quitman_vt.toml --record`` on the recovered database, with the closed
+database as the frozen start, took about 31 minutes beside the closed database's own sign-off
+and gave::
 
     PASS  frozen       25 of 25 items passed
     PASS  slack        42 of 42 items passed
     PASS  electrical   13 of 13 items passed
+    PASS  goals        10 of 10 items passed
     SIGNOFF PASS quitman-vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The frozen check counted no change of logic, clock tree, placement, pins or any layer, and the
 goals counted no cell added, removed or moved and no net rerouted.
 
-.. list-table:: Sign-off figures in ps, or as stated
+.. list-table:: Sign-off figures of run R13 in ps, or as stated
    :header-rows: 1
 
    * - Item
      - Closed (quitman)
      - Recovered (quitman-vt)
    * - setup/func/SS
-     - +23.9
-     - +25.8
+     - +7.8
+     - +10.1
    * - setup/func/TT
-     - +220.1
-     - +216.5
+     - +229.8
+     - +226.3
    * - setup/func/FF
-     - +272.5
-     - +270.5
+     - +280.8
+     - +278.8
    * - hold/func/SS
-     - +34.0
-     - +34.0
+     - +37.4
+     - +38.4
    * - hold/func/TT
-     - +21.9
-     - +23.2
+     - +22.1
+     - +25.0
    * - hold/func/FF
-     - +1.7
-     - +6.3
-   * - slew at SS, worst pin
-     - 295.1
-     - 317.3
-   * - port skew at TT, core_clk
-     - 46.3
-     - 46.3
+     - +11.2
+     - +11.2
+   * - slew at SS, worst pin (``u_bus_pipe/_1897_/A``)
+     - 293.8
+     - 292.7
+   * - port skew at SS, TT, FF, core_clk
+     - 27.1, 23.2, 24.4
+     - 27.1, 23.2, 24.4
    * - power in the workload at TT (mW)
-     - 86.3
-     - 85.4
+     - 85.9
+     - 85.0
    * - leakage at TT (mW), goal at most 1.345
-     -
-     - 1.177
+     - 1.359
+     - 1.175
+   * - static IR drop, VDD and VSS (%)
+     - 1.46, 1.16
+     - 1.45, 1.15
 
-Every other check passed in both, with the same bench, gate simulation, equivalence, DRC, LVS and
-IR drop results (1.45% and 1.18% on the recovered database).
+Every other check passed in both, with the same bench, gate simulation, equivalence, DRC and LVS
+results.
 
 Development
 -----------
@@ -515,3 +541,11 @@ whose slower edge on the side input of the path's last gate raised that gate's o
 the register's setup time by 0.28 ps. The undo by fan-in cone came from this, and with it the
 recovery kept 23,321 swaps on R08's database (SLVT 23.1% to 0.3%, cell leakage 185.3 to
 14.5 uW).
+
+On run R09's database the recovery kept 24,757 swaps (SLVT 22.9% to 0.3%, 186.5 to 15.4 uW) and
+both sign-off configurations passed; the worst slew at SS then rose from 295.1 to 317.3 ps, under
+the limit of 320 ps by chance. On run R10's it kept 25,019 swaps and took the bus-crossing pin
+``u_bus_pipe/_1897_/A`` from 293.8 to 329.8 ps, which failed the electrical check of
+``quitman-vt``: its driver, ``u_bus_pipe/place8348``, a BUFx3 on a long wire, had gone from LVT
+to RVT, and the recovery then judged only setup and hold. The slew and capacitance check after
+each round came from this (747fcbe); it undid that swap and 8 others.

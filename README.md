@@ -16,17 +16,21 @@ edges, the history macros beside stage 1, the correlation macros beside stage 2,
 in the north-east corner with the dither correlator west of it, and the predictor, weights and
 engine control in the middle.
 
-**Status: the closed database is signed off; the Vt-recovered one misses by one slew pin.** Run
-R10, a `make signoff` from a clean checkout, gave SIGNOFF PASS for the closed database
-(`quitman`, 28 checks, and 29 with the release bars and the record check), and every own script
-passes: the scan shift simulation, the four-state reset check, the target check and the
-hand-off read-back. The functional constraints were corrected once during the run and the
-sign-off command run again on the same layout. The database after the Vt recovery
-(`quitman-vt`) passes every check but one: a pin on the bus crossing reaches 329.8 ps of slew at
-SS against 320, because the recovery does not judge slew. It stands in `signoff/pending`, so
-release 1.0 has not been made. Run R09, one commit earlier in the flow, passed both
-configurations but failed the four-state check (`runs/r10_full_signoff.rst`,
-`runs/r09_full_signoff.rst`).
+**Status: release 1.0, signed off; a clean-checkout rebuild misses hold by 1.8 ps.** Release
+1.0 (tag `v1.0`) is the layout of run R10, signed off in run R13 at commit 90cc0ac with the Vt
+recovery of that commit: SIGNOFF PASS for the closed database (`quitman`, 28 checks) and for the
+database after the Vt recovery (`quitman-vt`, 29 checks), and `signoff run --release` passed on
+both, with nothing open. The scan shift simulation, the four-state reset check, the target check,
+the Vt report and the hand-off read-back all pass on it (run record Release 1.0).
+
+What is not met is one uninterrupted `make signoff` from a clean checkout of the release commit
+giving that result. The clock tree step does not repeat exactly at 8 threads, so each full run
+builds its own layout from the tree on. R10's own `make signoff` needed its functional
+constraints corrected and the sign-off command run again on the same layout. Run R11 stopped in
+the ECO stage, whose routing of the touched nets could not reach an untouched pin (DRT-1231), and
+run R12, with the ECO stage routing the whole block again, missed hold by 1.8 ps at FF on one bus
+input (run record R11 and R12). The layout that `make signoff` builds from this commit is
+therefore not signed off, and release 1.0 is the R10 database that was.
 
 ## RTL freeze
 
@@ -40,9 +44,10 @@ review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
-Figures are from run R10 (clean checkout with the flow of fe1476d, the ECO stage of d1dfff4 and the
-functional constraints of dc83956, RTL of fb0d5ab) unless stated. Timing is extracted, with 5% OCV and the
-SRAMs' typical-only views taken 10% each way, so paths through the SRAMs are estimates.
+Figures are from run R13, the sign-off of release 1.0: run R10's layout (clean checkout with the
+flow of fe1476d and the ECO stage of d1dfff4, RTL of fb0d5ab), signed off at 90cc0ac with the Vt
+recovery of 747fcbe. Timing is extracted, with 5% OCV and the SRAMs' typical-only views taken 10%
+each way, so paths through the SRAMs are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -61,11 +66,11 @@ SRAMs' typical-only views taken 10% each way, so paths through the SRAMs are est
 | Scan | full scan, eight chains | 8 chains of 1,174 to 1,175 flops; shift simulation of the final netlist: no mismatch |
 | Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.2%, LVT 8.6%, SLVT 23.3% of 76,772 cells, 185.9 uW of cell leakage at TT; after the Vt recovery: RVT 94.4%, LVT 5.4%, SLVT 0.2%, 13.9 uW, with 10.1 ps of setup at SS |
 | Static IR drop | within 3% per rail | 1.46% on VDD, 1.16% on VSS |
-| Electrical | Liberty's limits, a buffer at each switching port | closed: no pin over a limit (294 ps of slew at SS at worst); after the Vt recovery one pin at 329.8 ps at SS; every switching port buffered |
+| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit: worst slew 293.8 ps at SS closed, 292.7 ps after the Vt recovery (limit 320); every switching port buffered |
 | Power | (estimate) | 85.9 mW at TT in the workload, of which 57.8 mW the SRAMs' typical-only figures; 85.0 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
-| Leakage after the Vt recovery | below the closed database's 1.346 mW (goal at most 1.345) | 1.175 mW (quitman-vt) |
-| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 checks; 29 with the release bars); quitman-vt: SIGNOFF FAIL, one slew pin at SS (329.8 ps) |
+| Leakage after the Vt recovery | below the closed database's 1.359 mW (goal at most 1.345) | 1.175 mW (quitman-vt) |
+| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 checks), and with `--release`; quitman-vt: SIGNOFF PASS (29 checks), and with `--release` |
 
 The cell count is 47% over the estimate of 50,000, so the plan's size is corrected to the flow's
 synthesis at RTL freeze, with a band for synthesis and one for the final layout (Quitman-SME
@@ -104,7 +109,8 @@ corners), then the scan shift simulation and the four-state reset check on the f
 database. Every step runs even when an earlier one fails, and the last line counts them. In run
 R09 the flow took about 1 hour 35 minutes to GDS on 15 shared cores with 8 flow threads, the
 sign-off command about 15 minutes, the Vt recovery 14 minutes and its sign-off about 20, and
-`make signoff` 2 hours 51 minutes in all.
+`make signoff` 2 hours 51 minutes in all. With the ECO stage routing the whole block, run R12
+reached GDS in 2 hours 10 minutes beside other runs.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make finish` (routed, ECO stage, filled and streamed), `make handoff` (GDS, LEF,
@@ -115,11 +121,15 @@ layout pictures `make place-image` and `make final-image`. Results go under `bui
 
 The ECO stage (`flow/eco.tcl`, ahead of the fill) reads the routed database with extracted
 parasitics at both corners. Where setup or hold is below 3 ps or a pin is over a slew or
-capacitance limit, it repairs those (setup by sizing alone), legalizes and routes again only the
-nets of the cells that changed or moved. A signal input that meets logic directly, as
-`scan_mode` does because buffer_ports skips inputs under case analysis, first gets a buffer at
-its port. On run R09's database the stage found nothing to repair, and on run R10's it repaired
-18 slew pins in 23 minutes.
+capacitance limit, it repairs those (setup by sizing alone, aiming at 10 ps) and legalizes. A
+signal input that meets logic directly, as `scan_mode` does because buffer_ports skips inputs
+under case analysis, first gets a buffer at its port. The stage then destroys every signal wire
+and routes the whole block again from the kept global routing guides (90cc0ac). Run R10's
+database was built by the earlier form of the stage, which routed only the nets of changed cells
+(18 slew pins repaired in 23 minutes); on run R11's that form stopped at an untouched pin without
+an access point. On run R12's the present form added the `scan_mode` buffer and routed the block
+with no violation in 43 minutes, and hold at FF then read -1.8 ps on one bus input, which the
+stage does not time after its own routing.
 
 Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with
@@ -167,12 +177,23 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
     to the profile RAM. The extra response reaches the port within four core cycles of the
     cancel, when the same cancel has already cleared the port's core side, and no new request is
     accepted until the port has seen the core unblocked, so the response is dropped.
-- The Vt recovery judges setup and hold after each round but not the slew limit. On run R10's
-  database it took one pin on the bus crossing from 293.8 to 329.8 ps at SS, which fails
-  `quitman-vt`'s electrical check.
-- The ECO stage makes one round. Tried on run R08's database, it cleared the 7 slew pins and
-  the setup and hold misses in 39 minutes, and left one new slew pin (326.7 ps) on a net that
-  routing had changed, which a second round would take (runs/r09_full_signoff.rst).
+- The layout is not reproducible run to run: the clock tree step gave 2,089, 2,208 and 2,128
+  hold buffers in runs R10, R11 and R12 with the same inputs, so a clean-checkout `make
+  signoff` builds a layout other than release 1.0's, and R12's missed hold by 1.8 ps at FF.
+- The ECO stage makes one round and does not time the block after its own routing. Routing the
+  whole block again moved one bus input's hold at FF from above the stage's 3 ps trigger to
+  -1.8 ps in run R12. A second round, timed on the new routing, would take that path.
+- The ECO stage's routing of only the touched nets stopped in run R11 at an untouched register
+  pin without an access point (DRT-1231), and a second routing in the same session left 103
+  violations. The cause inside the router was not found; the stage now routes the whole block,
+  43 minutes instead of about 25.
+- The scan_out gates are added in the clock tree step and the `scan_mode` port buffer only in
+  the ECO stage, so the functional constraints carry a branch for a database without the gates
+  (CI's placed database), and every run since R10 has needed the ECO stage for the 17 `scan_mode`
+  slew pins. Both belong in the placement step.
+- The Vt recovery's slew check holds pins 32 ps under the limit (or where they started); its
+  parser of the timer's report was seen to stop on a line without its four fields and on a
+  heading without its column titles, in a tclsh run, not in a test that CI runs.
 - `duplicates` still lists the registered level loop shared by `history.sv` and `regen.sv` and
   the per-group flag copies of `corr_acc.sv` and `lms.sv`. Each holds named registers (some kept
   for timing), so folding them would need a new module and new register names; RTL freeze now
