@@ -31,23 +31,25 @@ stage:
 
 - Destroying the wires of that pin's net and routing again in the same session (73a28ea): the
   second routing stopped the same way at ``u_history/bank_word[98]$_SDFF_PP0_/SE``, and the third
-  ended after 64 iterations with 103 violations (41 shorts, 40 end-of-line keep-outs), at the
+  ended after 65 iterations with 103 violations (41 shorts, 40 end-of-line keep-outs), at the
   west-edge bus inputs, the south-edge register port and one corr_acc buffer.
 - Keeping the wires of cells that only changed flavour in place (5ed6dae): 61 nets to route
   instead of 93, and the same stop at the same pin.
-- Clearing the stored pin access before routing: the router computed the same 607 unique cell
-  patterns and 4,497 pins as the first detailed routing, and stopped at the same pin.
+- Clearing the stored pin access before routing (tried from the clone's working tree, never
+  committed): the router computed the same 607 unique cell patterns and 4,497 pins as the first
+  detailed routing, and stopped at the same pin.
 
 The first detailed routing of the block, from the same pin access, had ended clean. So the stage
 now destroys every signal wire after its repairs and routes the whole block again from the kept
 global routing guides, and a repair aims at 10 ps instead of 3, since the slack moves when the
-whole block is routed again (90cc0ac). R11 was stopped there in favour of run R12, which had
-started beside it from 73a28ea and had not reached its ECO stage.
+whole block is routed again (90cc0ac). R11's stage was started once more with it and stopped
+during its routing, to leave the cores to run R12, which had started beside it from 73a28ea and
+had not reached its ECO stage.
 
 Run R12: whole-block routing in the ECO stage
 ---------------------------------------------
 
-Run R12 started in a clean clone of 73a28ea beside run R11, with ```build/``` linked to an empty
+Run R12 started in a clean clone of 73a28ea beside run R11, with ``build/`` linked to an empty
 folder, and 5ed6dae and 90cc0ac were brought in before its ECO stage. Its clock tree differed
 from both earlier runs (2,128 hold buffers after the tree); global routing added 828 buffers on
 386 nets for slew and 432 hold buffers, and detailed routing ended with no violation in 43
