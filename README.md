@@ -17,8 +17,9 @@ in the north-east corner with the dither correlator west of it, and the predicto
 engine control in the middle.
 
 **Status: release 1.0, signed off; a clean-checkout rebuild misses hold by 1.8 ps.** Release
-1.0 (tag `v1.0`) is the layout of run R10, signed off in run R13 at commit 90cc0ac with the Vt
-recovery of that commit: SIGNOFF PASS for the closed database (`quitman`, 28 checks) and for the
+1.0 (tag `v1.0`, on the commit that records it, whose scripts, constraints and sign-off
+configuration are those of 90cc0ac but for comments and log lines of the ECO stage) is the layout
+of run R10, signed off in run R13 at commit 90cc0ac with the Vt recovery of that commit: SIGNOFF PASS for the closed database (`quitman`, 28 checks) and for the
 database after the Vt recovery (`quitman-vt`, 29 checks), and `signoff run --release` passed on
 both, with nothing open. The scan shift simulation, the four-state reset check, the target check,
 the Vt report and the hand-off read-back all pass on it (run record Release 1.0).
