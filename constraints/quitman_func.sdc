@@ -57,15 +57,9 @@ set_output_delay {*}$cfg_reference -min 0 $port_outputs
 # scan chain ends
 # The chain ports carry data only while scan_en is high. In this mode the chain inputs are held
 # low, which takes the SI pins at the chain heads out of the timing, and the gates at the chain
-# outputs hold them low with scan_mode, so they have no path to bound. The gates are added with
-# the clock tree, so on an earlier database the chain outputs are tied to no clock and bounded
-# like the resets.
+# outputs hold them low with scan_mode, so they have no path to bound.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 set_output_delay 0 [get_ports {scan_out[*]}]
-if { [llength [get_cells -quiet {scan_out_gate_*}]] == 0 } {
-  set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-  set_false_path -hold -to [get_ports {scan_out[*]}]
-}
 
 # resets
 # Both resets are asynchronous at the pin and reach only the asynchronous pins of reset

@@ -459,13 +459,12 @@ dict for { chain elements } $chain_elements {
   }
   set head_net [[[lindex $flops 0] findITerm SI] getNet]
 
-  # the chain's end, behind the scan_out port buffer if there is one
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tail_load $port
-  set driver [[$port getNet] getFirstOutput]
-  if { $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
-    set tail_load [[$driver getInst] findITerm A]
+  # the chain's end, at the scan_mode gate ahead of the scan_out port buffer
+  set gate [$block findInst "scan_out_gate_$chain"]
+  if { $gate eq "NULL" } {
+    utl::error FLW 360 "scan_out\[$chain\] has no scan_mode gate"
   }
+  set tail_load [$gate findITerm A]
   set old_tail_net [$tail_load getNet]
 
   set leaves {}
@@ -510,36 +509,6 @@ dict for { chain elements } $chain_elements {
 close $chain_list
 global_connect
 utl::info FLW 338 "scan chains taken leaf by leaf, $restitched scan inputs moved"
-
-# scan outputs held low outside scan test
-# Some chains end on data registers that are unknown for a while after a reset, so each scan_out
-# port buffer is fed through an AND with scan_mode.
-set mode_net [[$block findBTerm scan_mode] getNet]
-set mode_loads [$mode_net getITerms]
-if { [llength $mode_loads] == 1
-     && [regexp {^BUF} [[[[lindex $mode_loads 0] getInst] getMaster] getName]] } {
-  set mode_net [[[[lindex $mode_loads 0] getInst] findITerm Y] getNet]
-}
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-for {set chain 0} {$chain < 8} {incr chain} {
-  set driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
-  if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
-    utl::error FLW 360 "scan_out\[$chain\] has no port buffer"
-  }
-  set buffer [$driver getInst]
-  set buffer_input [$buffer findITerm A]
-  set chain_end [$buffer_input getNet]
-  set gated [odb::dbNet_create $block "scan_out_${chain}_gated"]
-  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-  [$gate findITerm A] connect $chain_end
-  [$gate findITerm B] connect $mode_net
-  [$gate findITerm Y] connect $gated
-  $buffer_input disconnect
-  $buffer_input connect $gated
-  $gate setLocation {*}[$buffer getLocation]
-  $gate setPlacementStatus PLACED
-}
-global_connect
 
 # scan inputs fed from the output stage
 # The chain also takes the stage 2 flops, whose outputs drive the bus_out ports through an

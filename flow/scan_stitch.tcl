@@ -108,6 +108,37 @@ foreach item [lsort -integer -index 1 $chain_x] {
   incr start $length
 }
 
+# scan_mode behind a port buffer
+# Port buffering skips inputs under case analysis, and the flow holds scan_mode at 0, so the port
+# would drive its loads across the die: 17 pins over the slew limit in runs R10 to R12, which
+# only the ECO stage on the routed database mended. With its own buffer here, the repairs of
+# placement and of the later stages buffer the net behind it like any other.
+set mode_port [$block findBTerm scan_mode]
+set mode_port_net [$mode_port getNet]
+if { $mode_port_net == "NULL" } {
+  error "scan_stitch: scan_mode is not connected"
+}
+set mode_loads [$mode_port_net getITerms]
+if { [llength $mode_loads] == 1
+     && [regexp {^BUF} [[[[lindex $mode_loads 0] getInst] getMaster] getName]] } {
+  set mode_net [[[[lindex $mode_loads 0] getInst] findITerm Y] getNet]
+} else {
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] scan_mode_buffer]
+  set mode_net [odb::dbNet_create $block scan_mode_buffered]
+  foreach iterm $mode_loads {
+    $iterm disconnect
+    $iterm connect $mode_net
+  }
+  [$buffer findITerm A] connect $mode_port_net
+  [$buffer findITerm Y] connect $mode_net
+  lassign [$mode_port getFirstPinLocation] placed x y
+  set core [$block getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set chain_file [expr { [info exists ::env(SCAN_CHAIN_FILE)] ? $::env(SCAN_CHAIN_FILE) : "$::env(RESULTS_DIR)/scan_chains.txt" }]
 set chain_list [open $chain_file w]
 
@@ -212,7 +243,17 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $buffer setLocation $x [[$block getCoreArea] yMin]
     $buffer setPlacementStatus PLACED
   }
-  $load connect $previous
+  # The chain's end reaches the port buffer through an AND with scan_mode, so scan_out stays low
+  # outside scan test: some chains end on data registers that are unknown for a while after a
+  # reset.
+  set gated [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $mode_net
+  [$gate findITerm Y] connect $gated
+  $load connect $gated
+  $gate setLocation {*}[[$load getInst] getLocation]
+  $gate setPlacementStatus PLACED
 
   set flop_count 0
   foreach inst $elements {

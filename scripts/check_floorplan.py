@@ -322,7 +322,8 @@ def on_side(box, side, point):
 
 
 def scan_successors(net, seen):
-    # scan inputs reached through buffers and inverters
+    # scan inputs reached through buffers and inverters, and a chain's end through the gate that
+    # holds its scan_out low outside scan test
     found = []
     for bterm in net.getBTerms():
         if bterm.getName().startswith("scan_out"):
@@ -335,7 +336,9 @@ def scan_successors(net, seen):
         pin = iterm.getMTerm().getName()
         if pin == "SI" or (master.startswith("DLL") and pin == "D"):
             found.append(iterm)
-        elif re.match(r"(BUF|INV|HB)", master) and inst.getName() not in seen:
+        elif (re.match(r"(BUF|INV|HB)", master)
+              or (inst.getName().startswith("scan_out_gate_") and pin == "A")) \
+                and inst.getName() not in seen:
             seen.add(inst.getName())
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
