@@ -113,13 +113,51 @@ for { set round 1 } { 1 } { incr round } {
     }
   }
 
-  # legalized, with every cell free to make room
-  # With the other cells locked, the bus band had no free site near two resized buffers
-  # (DPL-0036). A cell that only changed flavour in place (RVT, LVT and SLVT twins share their
-  # size, pins and pin shapes) keeps its nets' global routing; its wires go with all others below.
+  # legalized, with the cells on nets routed above M4 held in place
+  # A moved cell's nets get new global routing, which takes the lower layers: on run R12's
+  # database, legalization moved a bus crossing repeater by 0.16 um, its 96 um net went from M6
+  # to M2 and M3, and its load's slew from under the limit to 514 ps. Cells whose size did not
+  # change are therefore held where they touch such a net; the others stay free, since with every
+  # other cell locked the bus band had no free site near two resized buffers (DPL-0036).
+  # A cell that only changed flavour in place (RVT, LVT and SLVT twins share their size, pins
+  # and pin shapes) keeps its nets' global routing; its wires go with all others below.
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set high 0
+    foreach guide [$net getGuides] {
+      if { [[$guide getLayer] getRoutingLevel] >= 5 } {
+        set high 1
+        break
+      }
+    }
+    if { !$high } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed $name] } {
+        continue
+      }
+      set before [[ord::get_db] findMaster [lindex [dict get $routed $name] 0]]
+      if { [$before getWidth] == [[$inst getMaster] getWidth] } {
+        dict set held $name $inst
+      }
+    }
+  }
+  dict for {name inst} $held {
+    $inst setPlacementStatus LOCKED
+  }
+  utl::info FLW 369 "ECO round $round: [dict size $held] cells on nets above M4 held in place"
   set changed {}
   set swapped 0
   detailed_placement
+  dict for {name inst} $held {
+    $inst setPlacementStatus PLACED
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { ![dict exists $routed $name] } {
