@@ -201,6 +201,13 @@ for { set round 1 } { 1 } { incr round } {
   utl::info FLW 340 "ECO round $round: [llength $changed] cells new, resized or moved, [dict size $touched] nets with new global routing"
   global_route -end_incremental
 
+  # A round that only changed flavours in place leaves every wire as it is: the twins' pins are
+  # the same shapes at the same places, so the routing stays legal and the parasitics stay valid.
+  if { [llength $changed] == 0 } {
+    utl::info FLW 370 "ECO round $round: flavour changes only, the routing is kept"
+    continue
+  }
+
   # detailed routing of the whole block
   # On run R11, detailed routing of only the touched nets stopped at its start at a pin of an
   # untouched cell (DRT-1231, a pin without an access point), and a second routing in the same
