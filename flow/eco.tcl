@@ -53,6 +53,60 @@ proc flavour_base { name } {
   return $base
 }
 
+# pins over the slew limit, from the timer's report
+proc eco_slew_pins { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin] } {
+      lappend pins $pin
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if { $count > 0 && [llength $pins] == 0 } {
+    utl::error FLW 371 "ECO: $count slew violations, but none read from the report"
+  }
+  return $pins
+}
+
+# A net whose load is over the slew limit gets a driver of the next faster flavour (RVT to LVT,
+# LVT to SLVT), which shares its size, pins and pin shapes, so every wire stays. Repair by sizing
+# or buffering works on its own wire estimates, which missed run R15's one pin at 324.5 ps (limit
+# 320), behind a BUFx3 in LVT, and changes the routing.
+proc eco_faster_drivers { } {
+  set faster {R L L SL}
+  set swapped 0
+  foreach name [eco_slew_pins] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt] } {
+      continue
+    }
+    set twin [[ord::get_db] findMaster $stem[dict get $faster $vt]]
+    if { $twin eq "NULL" } {
+      continue
+    }
+    $inst swapMaster $twin
+    utl::info FLW 372 "ECO: [$inst getName] $master to [$twin getName] for the slew at $name"
+    incr swapped
+  }
+  return $swapped
+}
+
 set block [ord::get_db_block]
 for { set round 1 } { 1 } { incr round } {
   lassign [eco_figures] setup hold slews caps
@@ -79,7 +133,10 @@ for { set round 1 } { 1 } { incr round } {
   # Setup is repaired by sizing alone. Both repairs take every endpoint below the repair margin,
   # since the routing below moves the slack of all paths a little.
   global_route -start_incremental
-  if { $slews > 0 || $caps > 0 } {
+  if { $slews > 0 } {
+    eco_faster_drivers
+  }
+  if { $caps > 0 || [sta::max_slew_violation_count] > 0 } {
     repair_design -slew_margin 0 -cap_margin 0 -verbose
   }
   repair_timing -setup -setup_margin $eco_repair_margin -skip_buffering -skip_gate_cloning -verbose
@@ -203,9 +260,18 @@ for { set round 1 } { 1 } { incr round } {
 
   # A round that only changed flavours in place leaves every wire as it is: the twins' pins are
   # the same shapes at the same places, so the routing stays legal and the parasitics stay valid.
+  # On run R15's database, a second round after such a round stopped in repair_design (RSZ-0074,
+  # no tree from the global routes of an untouched net).
+  # The stage then ends, since another round would repair on the same parasitics again.
   if { [llength $changed] == 0 } {
-    utl::info FLW 370 "ECO round $round: flavour changes only, the routing is kept"
-    continue
+    lassign [eco_figures] setup hold slews caps
+    utl::info FLW 370 [format "ECO round %d: flavour changes only, the routing is kept: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+      $round $setup $hold $slews $caps]
+    if { $setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews > 0 || $caps > 0 } {
+      utl::warn FLW 368 "ECO: left below its margins after round $round"
+      report_check_types -max_slew -max_capacitance -violators
+    }
+    break
   }
 
   # detailed routing of the whole block
