@@ -117,6 +117,19 @@ for { set round 1 } { 1 } { incr round } {
     utl::info FLW 362 "ECO round $round: nothing to repair"
     break
   }
+
+  # A load over the slew limit first gets a faster driver, outside incremental global routing,
+  # which keeps every wire. Inside it, run R15's swap lost the wires of the driver's two nets (both
+  # open at sign-off). If that closes the round, the routing stays as it is.
+  if { $slews > 0 && [eco_faster_drivers] > 0 } {
+    lassign [eco_figures] setup hold slews caps
+    utl::info FLW 370 [format "ECO round %d after faster drivers: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+      $round $setup $hold $slews $caps]
+    if { $setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $caps == 0 } {
+      utl::info FLW 362 "ECO round $round: nothing more to repair, the routing is kept"
+      break
+    }
+  }
   if { $round > $eco_rounds } {
     utl::warn FLW 368 [format "ECO: %d rounds left setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
       $eco_rounds $setup $hold $slews $caps]
@@ -133,10 +146,7 @@ for { set round 1 } { 1 } { incr round } {
   # Setup is repaired by sizing alone. Both repairs take every endpoint below the repair margin,
   # since the routing below moves the slack of all paths a little.
   global_route -start_incremental
-  if { $slews > 0 } {
-    eco_faster_drivers
-  }
-  if { $caps > 0 || [sta::max_slew_violation_count] > 0 } {
+  if { $slews > 0 || $caps > 0 } {
     repair_design -slew_margin 0 -cap_margin 0 -verbose
   }
   repair_timing -setup -setup_margin $eco_repair_margin -skip_buffering -skip_gate_cloning -verbose
@@ -258,19 +268,12 @@ for { set round 1 } { 1 } { incr round } {
   utl::info FLW 340 "ECO round $round: [llength $changed] cells new, resized or moved, [dict size $touched] nets with new global routing"
   global_route -end_incremental
 
-  # A round that only changed flavours in place leaves every wire as it is: the twins' pins are
-  # the same shapes at the same places, so the routing stays legal and the parasitics stay valid.
-  # On run R15's database, a second round after such a round stopped in repair_design (RSZ-0074,
-  # no tree from the global routes of an untouched net).
-  # The stage then ends, since another round would repair on the same parasitics again.
-  if { [llength $changed] == 0 } {
-    lassign [eco_figures] setup hold slews caps
-    utl::info FLW 370 [format "ECO round %d: flavour changes only, the routing is kept: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-      $round $setup $hold $slews $caps]
-    if { $setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews > 0 || $caps > 0 } {
-      utl::warn FLW 368 "ECO: left below its margins after round $round"
-      report_check_types -max_slew -max_capacitance -violators
-    }
+  # A round that changed nothing ends the stage: another would repair on the same parasitics
+  # again, and on run R15's database such a second round stopped in repair_design (RSZ-0074, no
+  # tree from the global routes of an untouched net). A cell that changed flavour inside
+  # incremental global routing loses its nets' wires, so such a round routes the block below.
+  if { [llength $changed] == 0 && $swapped == 0 } {
+    utl::warn FLW 368 "ECO: round $round changed nothing, and is left below its margins"
     break
   }
 
