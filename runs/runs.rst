@@ -147,3 +147,23 @@ given only where the run reached the stage that measures them.
      - 0
      - 10,459 cells, 23,829 core
      - release 1.0: quitman and quitman-vt SIGNOFF PASS, both with --release (record Release 1.0)
+   * - R14
+     - 7381eed, ECO stage of 5a1af3b
+     - GDS, SIGNOFF PASS
+     - +16.1
+     - 0
+     - +10.5 at FF
+     - 0
+     - 0
+     - 10,403 cells, 23,829 core
+     - first uninterrupted clean-checkout ``make signoff`` to pass; ECO constraints read after the parasitics (record R14 and R15)
+   * - R15
+     - 7381eed, ECO stage to 3284418
+     - GDS, SIGNOFF PASS (ECO stage run three times)
+     - +22.3
+     - 0
+     - +12.1 at FF
+     - 0
+     - 0
+     - 10,395 cells, 23,829 core
+     - ECO stopped (RSZ-0074), then left two nets open; faster driver outside incremental routing (record R14 and R15)

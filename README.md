@@ -8,30 +8,30 @@ delay search correlates the observation with the dither to find the observation 
 holds nine SRAMs: four history register files, four correlation register files and one profile
 RAM. It is configured over a 250 MHz register port and carries eight scan chains.
 
-![Routed layout, run R10](runs/r10_final.png)
+![Routed layout, run R14](runs/r14_final.png)
 
-The picture shows the routed design of run R10 (200.9 x 125.6 um), with cells coloured by unit and
+The picture shows the routed design of run R14 (200.9 x 125.6 um), with cells coloured by unit and
 the clock tree, repair and hold buffers in grey. The bus stages sit in bands at the west and east
 edges, the history macros beside stage 1, the correlation macros beside stage 2, the profile SRAM
 in the north-east corner with the dither correlator west of it, and the predictor, weights and
 engine control in the middle.
 
-**Status: release 1.0, signed off; a clean-checkout rebuild misses hold by 1.8 ps.** Release
-1.0 (tag `v1.0`, on the commit that records it, whose scripts, constraints and sign-off
-configuration are those of 90cc0ac but for comments and log lines of the ECO stage) is the layout
-of run R10, signed off in run R13 at commit 90cc0ac with the Vt recovery of that commit: SIGNOFF PASS for the closed database (`quitman`, 28 checks) and for the
-database after the Vt recovery (`quitman-vt`, 29 checks), and `signoff run --release` passed on
-both, with nothing open. The scan shift simulation, the four-state reset check, the target check,
-the Vt report and the hand-off read-back all pass on it (run record Release 1.0).
+**Status: signed off from a clean checkout (run R14).** Run R14 ran `make signoff`, without a
+stop, in a clean clone of 7381eed, with the ECO stage of 5a1af3b brought in before that stage ran
+(no earlier stage reads it): SIGNOFF PASS for the closed database (`quitman`, 28 checks) and for
+the database after the Vt recovery (`quitman-vt`, 29 checks), and the scan shift
+simulation, the four-state reset check, the target check, the Vt report and the hand-off
+read-back all passed (run record R14 and R15). Run R15, a second clone of 7381eed, also reached
+SIGNOFF PASS for the closed database, but only after its ECO stage had been run three times as
+that stage was corrected, so it is not an uninterrupted run. Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13
+(run record Release 1.0), and the integration notes give its figures. R14's layout is signed off
+but not released: `signoff run --release` was not run on it, and no tag names it.
 
-What is not met is one uninterrupted `make signoff` from a clean checkout of the release commit
-giving that result. The clock tree step does not repeat exactly at 8 threads, so each full run
-builds its own layout from the tree on. R10's own `make signoff` needed its functional
-constraints corrected and the sign-off command run again on the same layout. Run R11 stopped in
-the ECO stage, whose routing of the touched nets could not reach an untouched pin (DRT-1231), and
-run R12, with the ECO stage routing the whole block again, missed hold by 1.8 ps at FF on one bus
-input (run record R11 and R12). The layout that `make signoff` builds from this commit is
-therefore not signed off, and release 1.0 is the R10 database that was.
+The ECO stage as last changed in 3284418 differs from R14's in how it treats a pin over the slew
+limit; on R14's database, which had none, it takes the same steps (one flavour swap in the setup
+repair, then the whole block routed again). The clock tree step does not repeat exactly at 8
+threads, so every full run builds its own layout from the tree on: R14 and R15 passed, run R12
+missed hold by 1.8 ps at FF.
 
 ## RTL freeze
 
@@ -45,33 +45,32 @@ review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
-Figures are from run R13, the sign-off of release 1.0: run R10's layout (clean checkout with the
-flow of fe1476d and the ECO stage of d1dfff4, RTL of fb0d5ab), signed off at 90cc0ac with the Vt
-recovery of 747fcbe. Timing is extracted, with 5% OCV and the SRAMs' typical-only views taken 10%
-each way, so paths through the SRAMs are estimates.
+Figures are from run R14 (clean checkout of 7381eed with the ECO stage of 5a1af3b, RTL of
+fb0d5ab, Vt recovery of 747fcbe). Timing is extracted, with 5% OCV and the SRAMs' typical-only
+views taken 10% each way, so paths through the SRAMs are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +7.8 ps at SS, +230 ps at TT, +281 ps at FF |
-| Hold | met at every corner | +37.4 ps at SS, +22.1 ps at TT, +11.2 ps at FF |
-| Port registers | within 50 ps of the mean clock arrival | 27.1 ps at worst (27.1 at SS, 23.2 at TT, 24.4 at FF); insertion delay 492 ps at SS |
-| Clock slew | 60 ps at TT | 39.1 ps |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +16.1 ps at SS, +187 ps at TT, +264 ps at FF |
+| Hold | met at every corner | +36.9 ps at SS, +22.4 ps at TT, +10.5 ps at FF |
+| Port registers | within 50 ps of the mean clock arrival | 25.7 ps at worst (17.8 at SS, 23.2 at TT, 25.7 at FF); mean arrival 501 ps at SS |
+| Clock slew | 60 ps at TT | 39.4 ps |
 | Sample bus latency | exactly 2 cycles | 2 (bench) |
 | Observation samples consumed | 1,000 per 1,000 cycles | 1,000 (bench) |
 | LMS loop | at most 5 cycles | 5 (bench) |
-| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 73,282 after synthesis, 76,772 in the final layout (1.048 times), both within their bars |
+| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 73,282 after synthesis, 76,478 in the final layout (1.044 times), both within their bars |
 | Starting utilization | 52% | 52.06% |
 | Outline | 1.6:1, long side east-west | 200.880 x 125.550 um, 1.600:1 (die 25,220 um2, goal at most 25,221) |
 | Pin sides | bus west and east, observation north, register port south | as specified |
 | Routing | M1 to M7 for signals, M8 and M9 for power | routed with no violation; DRC and LVS pass |
 | Scan | full scan, eight chains | 8 chains of 1,174 to 1,175 flops; shift simulation of the final netlist: no mismatch |
-| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.2%, LVT 8.6%, SLVT 23.3% of 76,772 cells, 185.9 uW of cell leakage at TT; after the Vt recovery: RVT 94.4%, LVT 5.4%, SLVT 0.2%, 13.9 uW, with 10.1 ps of setup at SS |
-| Static IR drop | within 3% per rail | 1.46% on VDD, 1.16% on VSS |
-| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit: worst slew 293.8 ps at SS closed, 292.7 ps after the Vt recovery (limit 320); every switching port buffered |
-| Power | (estimate) | 85.9 mW at TT in the workload, of which 57.8 mW the SRAMs' typical-only figures; 85.0 mW after the Vt recovery |
+| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.1%, LVT 8.5%, SLVT 23.4% of 76,478 cells, 185.9 uW of cell leakage at TT; after the Vt recovery: RVT 94.1%, LVT 5.6%, SLVT 0.2%, 14.4 uW, with 16.1 ps of setup at SS |
+| Static IR drop | within 3% per rail | 1.52% on VDD, 1.13% on VSS |
+| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit: worst slew 293.0 ps at SS closed, 293.0 ps after the Vt recovery (limit 320); every switching port buffered |
+| Power | (estimate) | 85.7 mW at TT in the workload, the SRAMs' part from their typical-only models; 84.8 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
-| Leakage after the Vt recovery | below the closed database's 1.359 mW (goal at most 1.345) | 1.175 mW (quitman-vt) |
-| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 checks), and with `--release`; quitman-vt: SIGNOFF PASS (29 checks), and with `--release` |
+| Leakage after the Vt recovery | below the closed database's 1.359 mW (goal at most 1.345) | 1.176 mW (quitman-vt) |
+| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 checks); quitman-vt: SIGNOFF PASS (29 checks) |
 
 The cell count is 47% over the estimate of 50,000, so the plan's size is corrected to the flow's
 synthesis at RTL freeze, with a band for synthesis and one for the final layout (Quitman-SME
@@ -110,8 +109,9 @@ corners), then the scan shift simulation and the four-state reset check on the f
 database. Every step runs even when an earlier one fails, and the last line counts them. In run
 R09 the flow took about 1 hour 35 minutes to GDS on 15 shared cores with 8 flow threads, the
 sign-off command about 15 minutes, the Vt recovery 14 minutes and its sign-off about 20, and
-`make signoff` 2 hours 51 minutes in all. With the ECO stage routing the whole block, run R12
-reached GDS in 2 hours 10 minutes beside other runs.
+`make signoff` 2 hours 51 minutes in all. In run R14, beside two other runs of the flow, the
+flow took 2 hours 35 minutes to GDS (the ECO stage 62 minutes of it), the sign-off command 26
+minutes, the Vt recovery 21 and its sign-off 23.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make finish` (routed, ECO stage, filled and streamed), `make handoff` (GDS, LEF,
@@ -120,17 +120,17 @@ port budgets as numbers, each written in a session of its own and read back in a
 `build/handoff`; `HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_NETLIST` choose the layout), and the
 layout pictures `make place-image` and `make final-image`. Results go under `build/flow`.
 
-The ECO stage (`flow/eco.tcl`, ahead of the fill) reads the routed database with extracted
-parasitics at both corners. Where setup or hold is below 3 ps or a pin is over a slew or
-capacitance limit, it repairs those (setup by sizing alone, aiming at 10 ps) and legalizes. A
-signal input that meets logic directly, as `scan_mode` does because buffer_ports skips inputs
-under case analysis, first gets a buffer at its port. The stage then destroys every signal wire
-and routes the whole block again from the kept global routing guides (90cc0ac). Run R10's
-database was built by the earlier form of the stage, which routed only the nets of changed cells
-(18 slew pins repaired in 23 minutes); on run R11's that form stopped at an untouched pin without
-an access point. On run R12's the present form added the `scan_mode` buffer and routed the block
-with no violation in 43 minutes, and hold at FF then read -1.8 ps on one bus input, which the
-stage does not time after its own routing.
+The ECO stage (`flow/eco.tcl`, ahead of the fill) extracts the routed database in a session of
+its own and reads the parasitics at both corners before the flow constraints, so that the port
+budgets count from the register nearest the mean clock arrival of the routed tree, as in
+sign-off. Where setup or hold is below 3 ps or a pin is over a slew or capacitance limit, a round
+first gives the driver of each pin over the slew limit the next faster flavour, which keeps every
+wire; if anything still misses, it repairs every endpoint below 10 ps (setup by sizing alone),
+buffers a signal input that meets logic directly, legalizes with the cells on nets routed above M4
+held in place, destroys every signal wire and routes the whole block again from the kept global
+routing guides, then extracts and times the new routing and repairs once more if needed, two
+rounds at most. Run record R14 and R15 has the trial of the stage on run R12's database and what
+each form of it did.
 
 Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with
@@ -178,20 +178,28 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
     to the profile RAM. The extra response reaches the port within four core cycles of the
     cancel, when the same cancel has already cleared the port's core side, and no new request is
     accepted until the port has seen the core unblocked, so the response is dropped.
-- The layout is not reproducible run to run: the clock tree step gave 2,089, 2,208 and 2,128
-  hold buffers in runs R10, R11 and R12 with the same inputs, so a clean-checkout `make
-  signoff` builds a layout other than release 1.0's, and R12's missed hold by 1.8 ps at FF.
-- The ECO stage makes one round and does not time the block after its own routing. Routing the
-  whole block again moved one bus input's hold at FF from above the stage's 3 ps trigger to
-  -1.8 ps in run R12. A second round, timed on the new routing, would take that path.
+- The layout is not reproducible run to run: the clock tree step gave 2,089, 2,208, 2,128,
+  1,896 and 1,955 hold buffers in runs R10, R11, R12, R14 and R15 (the last two with the scan
+  gates placed earlier) from inputs that differ in no stage before it. Each clean-checkout `make
+  signoff` builds its own layout: R14's passed, R12's missed hold by 1.8 ps at FF.
+- The stages before the ECO stage time the input and output paths from the reference register
+  that the clock tree step chose when it read the constraints, on placement estimates; global
+  routing reads the constraints that step wrote. On run R12's routed database the ECO stage,
+  reading them before the extracted parasitics, saw hold 13 ps better than sign-off's constraints
+  on an input path. Only the ECO stage reads them after extraction, so the hold repair of global
+  routing is aimed with that error.
+- The ECO stage's second round has run only in the trial on run R12's database, in the form that
+  did not yet hold cells in place, where it left six slew pins (446 ps) on bus repeaters that
+  legalization had moved. R14 and R15 needed one round. Run R14 used the stage of 5a1af3b; the
+  later forms (faster drivers for slew, outside incremental global routing) ran in full only on
+  run R15, which was not an uninterrupted run.
+- A cell that changes flavour inside incremental global routing loses the wires of its nets
+  (run R15), so a round whose repairs swap any flavour routes the whole block again, as in run
+  R14 for one swap, where a swap outside it would keep the routing.
 - The ECO stage's routing of only the touched nets stopped in run R11 at an untouched register
   pin without an access point (DRT-1231), and a second routing in the same session left 103
-  violations. The cause inside the router was not found; the stage now routes the whole block,
-  43 minutes instead of about 25.
-- The scan_out gates are added in the clock tree step and the `scan_mode` port buffer only in
-  the ECO stage, so the functional constraints carry a branch for a database without the gates
-  (CI's placed database), and every run since R10 has needed the ECO stage for the 17 `scan_mode`
-  slew pins. Both belong in the placement step.
+  violations. The cause inside the router was not found; the stage routes the whole block, and
+  took 43 minutes in run R12 and 62 in run R14 where the earlier form took about 25.
 - The Vt recovery's slew check holds pins 32 ps under the limit (or where they started); its
   parser of the timer's report was seen to stop on a line without its four fields and on a
   heading without its column titles, in a tclsh run, not in a test that CI runs.
