@@ -11,7 +11,7 @@ What R12 left, and the changes before R14
 
 Run R12's ECO stage had read hold +10.3 ps on its routed database, and sign-off then found
 -1.8 ps on ``bus_in_sample[183]`` to ``u_bus_pipe/stage1_sample[183]`` at FF after the stage's
-routing. Three timings of the same path split that difference:
+routing. Timings of the same path split that difference:
 
 .. list-table::
    :header-rows: 1
@@ -72,13 +72,17 @@ The stage of 7381eed ran on a copy of R12's ``5_2_route.odb`` (8 threads, beside
      - FLW-0368 warning; 2 hours 6 minutes for the stage
 
 The six slew pins are the inputs of bus crossing repeaters (``u_bus_pipe/place8714`` and others,
-BUFx3 in LVT, driven by BUFx2 in LVT about 45 to 96 um to the west). Legalization had moved
-their drivers by up to 0.16 um, so their nets got new global routing, and incremental global
-routing took them from M6 (84 um of M6, 26 um of M5 on ``net8714``) to M2 and M3 (91 um of M2,
-131 um of M3). The hold repair and the routing mechanics of a second round worked; the cause of
-the slew was the moved cells. Commit 5a1af3b holds in place every cell whose size did not change
-where it touches a net routed above M4 (11,929 of 81,998 cells on R12's database; legalization
-with them locked moved nothing).
+BUFx3 in LVT, driven by BUFx2 in LVT about 45 to 96 um to the west). Their nets had new global
+routing after the first round: on ``net8714`` incremental global routing took the route from M6
+and M5 (84 um of M6, 26 um of M5) to M2 and M3 (91 um of M2, 131 um of M3), and ``net8624``,
+``net8622`` and ``net8706`` went the same way. Of these four, only ``net8714``'s driver had
+moved, by 0.16 um in legalization; the other three had neither driver nor load moved, so
+incremental global routing also routed again nets that no change touched, presumably to make room
+for the new ones. The hold repair and the routing mechanics of a second round worked.
+
+Commit 5a1af3b holds in place every cell whose size did not change where it touches a net routed
+above M4 (11,929 of 81,998 cells on R12's database). That answers the moved driver only; neither R14 nor R15 inserted a cell in the stage,
+so no run has shown whether it keeps the bus crossing on its layers.
 
 Run R14
 -------

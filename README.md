@@ -193,6 +193,10 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
   legalization had moved. R14 and R15 needed one round. Run R14 used the stage of 5a1af3b; the
   later forms (faster drivers for slew, outside incremental global routing) ran in full only on
   run R15, which was not an uninterrupted run.
+- In the trial on run R12's database, incremental global routing in the ECO stage took bus
+  crossing nets from M6 to M2 and M3 (slew up to 514 ps), three of four of them with no pin
+  moved. Holding cells in place answers only the moved ones, and no run since has inserted a
+  cell in the stage, so a stage that adds hold buffers may still lose the crossing's layers.
 - A cell that changes flavour inside incremental global routing loses the wires of its nets
   (run R15), so a round whose repairs swap any flavour routes the whole block again, as in run
   R14 for one swap, where a swap outside it would keep the routing.
