@@ -217,8 +217,12 @@ hold +12.0 ps and one pin over the slew limit, ``u_bus_pipe/_2042_/A`` at 324.5 
   signoff/quitman.toml --record``: SIGNOFF PASS quitman, 28 passed (setup +22.3 ps at SS, hold
   +12.1 ps at FF, port skew 34.1, 23.9 and 21.9 ps at SS, TT and FF, clock slew 38.5 ps, worst
   slew 310.7 ps at SS, IR drop 1.45% and 1.17%). The scan shift simulation, the four-state check
-  and the target check passed (76,396 cells), and the Vt recovery ran; its sign-off and the
-  hand-off had not ended when this record was written.
+  and the target check passed (76,396 cells). The Vt recovery kept 24,698 swaps and undid 18;
+  ``signoff run signoff/quitman_vt.toml --record``: SIGNOFF PASS quitman-vt, 29 passed (setup
+  +22.4 ps at SS, hold +11.7 ps at FF, leakage 1.176 mW). The hand-off views were built and read
+  back (``core_clk`` insertion 311.7 to 489.6 ps at SS). That ``make signoff`` ended with
+  ``8 passed, 0 failed`` in 75 minutes from the routed database.
 
 R15 is therefore not an uninterrupted run; it is the run on which the forms of the stage after
-5a1af3b were tried.
+5a1af3b were tried, and the only run of the stage of 3284418. Its ``runs/signoff.csv`` rows were
+not kept: the file records run R14.
