@@ -22,8 +22,9 @@ stop, in a clean clone of 7381eed, with the ECO stage of 5a1af3b brought in befo
 the database after the Vt recovery (`quitman-vt`, 29 checks), and the scan shift
 simulation, the four-state reset check, the target check, the Vt report and the hand-off
 read-back all passed (run record R14 and R15). Run R15, a second clone of 7381eed, also reached
-SIGNOFF PASS for the closed database, but only after its ECO stage had been run three times as
-that stage was corrected, so it is not an uninterrupted run. Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13
+SIGNOFF PASS for both databases with every own step passing, but only after its ECO stage had
+been run three times as that stage was corrected, so it is not an uninterrupted run; it is the
+one run of the ECO stage as last changed in 3284418. Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13
 (run record Release 1.0), and the integration notes give its figures. R14's layout is signed off
 but not released: `signoff run --release` was not run on it, and no tag names it.
 
