@@ -224,5 +224,5 @@ hold +12.0 ps and one pin over the slew limit, ``u_bus_pipe/_2042_/A`` at 324.5 
   ``8 passed, 0 failed`` in 75 minutes from the routed database.
 
 R15 is therefore not an uninterrupted run; it is the run on which the forms of the stage after
-5a1af3b were tried, and the only run of the stage of 3284418. Its ``runs/signoff.csv`` rows were
-not kept: the file records run R14.
+5a1af3b were tried, and the only run of the stage of 3284418 up to runs R16 and R17. Its
+``runs/signoff.csv`` rows were not kept: the file recorded run R14, and records run R17 since.

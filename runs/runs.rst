@@ -167,3 +167,23 @@ given only where the run reached the stage that measures them.
      - 0
      - 10,395 cells, 23,829 core
      - ECO stopped (RSZ-0074), then left two nets open; faster driver outside incremental routing (record R14 and R15)
+   * - R16
+     - b6b202b (code of 3284418)
+     - GDS, SIGNOFF PASS; own four-state check failed (Icarus, fixed in 978c6c8)
+     - +4.0
+     - 0
+     - +3.3 at FF
+     - 0
+     - 0
+     - 10,485 cells, 23,829 core
+     - uninterrupted clean-checkout run beside R17; ECO stage had nothing to repair (record R16 and R17)
+   * - R17
+     - b6b202b (code of 3284418)
+     - GDS, SIGNOFF PASS, every own step passing
+     - +31.1
+     - 0
+     - +12.1 at FF
+     - 0
+     - 0
+     - 10,474 cells, 23,829 core
+     - uninterrupted clean-checkout run; the recorded sign-off (record R16 and R17)

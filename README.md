@@ -8,31 +8,32 @@ delay search correlates the observation with the dither to find the observation 
 holds nine SRAMs: four history register files, four correlation register files and one profile
 RAM. It is configured over a 250 MHz register port and carries eight scan chains.
 
-![Routed layout, run R14](runs/r14_final.png)
+![Routed layout, run R17](runs/r17_final.png)
 
-The picture shows the routed design of run R14 (200.9 x 125.6 um), with cells coloured by unit and
+The picture shows the routed design of run R17 (200.9 x 125.6 um), with cells coloured by unit and
 the clock tree, repair and hold buffers in grey. The bus stages sit in bands at the west and east
 edges, the history macros beside stage 1, the correlation macros beside stage 2, the profile SRAM
 in the north-east corner with the dither correlator west of it, and the predictor, weights and
 engine control in the middle.
 
-**Status: signed off from a clean checkout (run R14).** Run R14 ran `make signoff`, without a
-stop, in a clean clone of 7381eed, with the ECO stage of 5a1af3b brought in before that stage ran
-(no earlier stage reads it): SIGNOFF PASS for the closed database (`quitman`, 28 checks) and for
-the database after the Vt recovery (`quitman-vt`, 29 checks), and the scan shift
-simulation, the four-state reset check, the target check, the Vt report and the hand-off
-read-back all passed (run record R14 and R15). Run R15, a second clone of 7381eed, also reached
-SIGNOFF PASS for both databases with every own step passing, but only after its ECO stage had
-been run three times as that stage was corrected, so it is not an uninterrupted run; it is the
-one run of the ECO stage as last changed in 3284418. Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13
-(run record Release 1.0), and the integration notes give its figures. R14's layout is signed off
-but not released: `signoff run --release` was not run on it, and no tag names it.
+**Status: signed off from a clean checkout (run R17).** Runs R16 and R17 each ran `make
+signoff` without a stop in a clean clone of b6b202b, whose code is that of 3284418 (run record R16
+and R17). R17 gave SIGNOFF PASS for the closed database (`quitman`) and for the database after the
+Vt recovery (`quitman-vt`), and the scan shift simulation, the four-state reset check, the target
+check, the Vt report and the hand-off read-back all passed. R16 gave SIGNOFF PASS for both
+databases too, with 3.3 ps of hold at FF, but its four-state reset check failed: Icarus's
+`$isunknown` read the known bus outputs as unknown in that one compile, and the check now uses
+the reduction operator (978c6c8); its failed step stands in R16's count. Neither clone had the
+locked limits beside it, so sign-off's `lock` check was not applicable in those runs;
+`signoff lock` passed in both clones afterwards with the locked limits in place. Earlier, run R14 passed with the ECO stage of 5a1af3b (run record R14 and R15).
+Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13 (run record Release
+1.0), and the integration notes give its figures. R17's layout is signed off but not released:
+`signoff run --release` was not run on it, and no tag names it.
 
-The ECO stage as last changed in 3284418 differs from R14's in how it treats a pin over the slew
-limit; on R14's database, which had none, it takes the same steps (one flavour swap in the setup
-repair, then the whole block routed again). The clock tree step does not repeat exactly at 8
-threads, so every full run builds its own layout from the tree on: R14 and R15 passed, run R12
-missed hold by 1.8 ps at FF.
+The clock tree step does not repeat exactly at 8 threads, so every full run builds its own
+layout from the tree on: R14, R15, R16 and R17 passed, run R12 missed hold by 1.8 ps at FF, and
+R16 passed with little margin (hold +3.3 ps at FF, port registers 45.9 ps from the mean against
+50).
 
 ## RTL freeze
 
@@ -46,32 +47,32 @@ review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
-Figures are from run R14 (clean checkout of 7381eed with the ECO stage of 5a1af3b, RTL of
-fb0d5ab, Vt recovery of 747fcbe). Timing is extracted, with 5% OCV and the SRAMs' typical-only
+Figures are from run R17 (clean checkout of b6b202b, code of 3284418, RTL of fb0d5ab, Vt
+recovery of 747fcbe). Timing is extracted, with 5% OCV and the SRAMs' typical-only
 views taken 10% each way, so paths through the SRAMs are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +16.1 ps at SS, +187 ps at TT, +264 ps at FF |
-| Hold | met at every corner | +36.9 ps at SS, +22.4 ps at TT, +10.5 ps at FF |
-| Port registers | within 50 ps of the mean clock arrival | 25.7 ps at worst (17.8 at SS, 23.2 at TT, 25.7 at FF); mean arrival 501 ps at SS |
-| Clock slew | 60 ps at TT | 39.4 ps |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +31.1 ps at SS, +222 ps at TT, +282 ps at FF |
+| Hold | met at every corner | +37.1 ps at SS, +22.2 ps at TT, +12.1 ps at FF |
+| Port registers | within 50 ps of the mean clock arrival | 23.8 ps at worst (20.2 at SS, 21.4 at TT, 23.8 at FF); mean arrival 505 ps at SS |
+| Clock slew | 60 ps at TT | 39.6 ps |
 | Sample bus latency | exactly 2 cycles | 2 (bench) |
 | Observation samples consumed | 1,000 per 1,000 cycles | 1,000 (bench) |
 | LMS loop | at most 5 cycles | 5 (bench) |
-| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 73,282 after synthesis, 76,478 in the final layout (1.044 times), both within their bars |
+| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 73,282 after synthesis, 76,920 in the final layout (1.050 times), both within their bars |
 | Starting utilization | 52% | 52.06% |
 | Outline | 1.6:1, long side east-west | 200.880 x 125.550 um, 1.600:1 (die 25,220 um2, goal at most 25,221) |
 | Pin sides | bus west and east, observation north, register port south | as specified |
 | Routing | M1 to M7 for signals, M8 and M9 for power | routed with no violation; DRC and LVS pass |
 | Scan | full scan, eight chains | 8 chains of 1,174 to 1,175 flops; shift simulation of the final netlist: no mismatch |
-| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.1%, LVT 8.5%, SLVT 23.4% of 76,478 cells, 185.9 uW of cell leakage at TT; after the Vt recovery: RVT 94.1%, LVT 5.6%, SLVT 0.2%, 14.4 uW, with 16.1 ps of setup at SS |
-| Static IR drop | within 3% per rail | 1.52% on VDD, 1.13% on VSS |
-| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit: worst slew 293.0 ps at SS closed, 293.0 ps after the Vt recovery (limit 320); every switching port buffered |
-| Power | (estimate) | 85.7 mW at TT in the workload, the SRAMs' part from their typical-only models; 84.8 mW after the Vt recovery |
+| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.1%, LVT 8.7%, SLVT 23.2% of 76,920 cells, 186.3 uW of cell leakage at TT; after the Vt recovery: RVT 93.9%, LVT 5.9%, SLVT 0.3%, 14.8 uW, with 31.5 ps of setup at SS |
+| Static IR drop | within 3% per rail | 1.41% on VDD, 1.16% on VSS |
+| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit: worst slew 290.1 ps at SS closed, 290.1 ps after the Vt recovery (limit 320); every switching port buffered |
+| Power | (estimate) | 86.0 mW at TT in the workload, the SRAMs' part from their typical-only models; 85.0 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
 | Leakage after the Vt recovery | below the closed database's 1.359 mW (goal at most 1.345) | 1.176 mW (quitman-vt) |
-| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 checks); quitman-vt: SIGNOFF PASS (29 checks) |
+| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (27 passed, `lock` not applicable); quitman-vt: SIGNOFF PASS (28 passed, `lock` not applicable); `signoff lock` in the clone: LOCK PASS |
 
 The cell count is 47% over the estimate of 50,000, so the plan's size is corrected to the flow's
 synthesis at RTL freeze, with a band for synthesis and one for the final layout (Quitman-SME
@@ -112,7 +113,9 @@ R09 the flow took about 1 hour 35 minutes to GDS on 15 shared cores with 8 flow 
 sign-off command about 15 minutes, the Vt recovery 14 minutes and its sign-off about 20, and
 `make signoff` 2 hours 51 minutes in all. In run R14, beside two other runs of the flow, the
 flow took 2 hours 35 minutes to GDS (the ECO stage 62 minutes of it), the sign-off command 26
-minutes, the Vt recovery 21 and its sign-off 23.
+minutes, the Vt recovery 21 and its sign-off 23. In runs R16 and R17, side by side, the flow
+took 2 hours 25 minutes to GDS (detailed routing about 85 minutes, the ECO stage 4 with nothing
+to repair), the sign-off command about 46 minutes, the Vt recovery 20 and its sign-off about 49.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make finish` (routed, ECO stage, filled and streamed), `make handoff` (GDS, LEF,
@@ -180,9 +183,12 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
     cancel, when the same cancel has already cleared the port's core side, and no new request is
     accepted until the port has seen the core unblocked, so the response is dropped.
 - The layout is not reproducible run to run: the clock tree step gave 2,089, 2,208, 2,128,
-  1,896 and 1,955 hold buffers in runs R10, R11, R12, R14 and R15 (the last two with the scan
-  gates placed earlier) from inputs that differ in no stage before it. Each clean-checkout `make
-  signoff` builds its own layout: R14's passed, R12's missed hold by 1.8 ps at FF.
+  1,896, 1,955, 2,080 and 2,142 hold buffers in runs R10, R11, R12, R14, R15, R16 and R17 (the
+  last four with the scan gates placed earlier) from inputs that differ in no stage before it;
+  R16 and R17 were clones of one commit. Each clean-checkout `make signoff` builds its own
+  layout: R14's to R17's passed, R12's missed hold by 1.8 ps at FF, and R16's passed with hold
+  +3.3 ps at FF and its port registers 45.9 ps from the mean (bar 50). The ECO stage repairs only
+  below 3 ps, so such a layout goes to GDS with that margin.
 - The stages before the ECO stage time the input and output paths from the reference register
   that the clock tree step chose when it read the constraints, on placement estimates; global
   routing reads the constraints that step wrote. On run R12's routed database the ECO stage,
@@ -191,9 +197,10 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
   routing is aimed with that error.
 - The ECO stage's second round has run only in the trial on run R12's database, in the form that
   did not yet hold cells in place, where it left six slew pins (446 ps) on bus repeaters that
-  legalization had moved. R14 and R15 needed one round. Run R14 used the stage of 5a1af3b; the
-  later forms (faster drivers for slew, outside incremental global routing) ran in full only on
-  run R15, which was not an uninterrupted run.
+  legalization had moved. R14 and R15 needed one round, and R16 and R17 none. Run R14 used the
+  stage of 5a1af3b; the later forms (faster drivers for slew, outside incremental global routing)
+  have repaired only in run R15, which was not an uninterrupted run; in R16 and R17, the
+  uninterrupted runs of the stage as it stands, it timed the block and had nothing to repair.
 - In the trial on run R12's database, incremental global routing in the ECO stage took bus
   crossing nets from M6 to M2 and M3 (slew up to 514 ps), three of four of them with no pin
   moved. Holding cells in place answers only the moved ones, and no run since has inserted a
@@ -205,6 +212,10 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
   pin without an access point (DRT-1231), and a second routing in the same session left 103
   violations. The cause inside the router was not found; the stage routes the whole block, and
   took 43 minutes in run R12 and 62 in run R14 where the earlier form took about 25.
+- The four-state reset check failed on run R16's netlist in one compile and passed on it in
+  five others: Icarus 13's `$isunknown` read a known 272-bit concatenation as unknown. The check
+  now uses the reduction operator and passed three times on each of R16's and R17's netlists;
+  why Icarus read it so was not found. No other file of the project calls `$isunknown`.
 - The Vt recovery's slew check holds pins 32 ps under the limit (or where they started); its
   parser of the timer's report was seen to stop on a line without its four fields and on a
   heading without its column titles, in a tclsh run, not in a test that CI runs.
