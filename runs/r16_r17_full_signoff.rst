@@ -8,7 +8,8 @@ They are the first uninterrupted runs of the ECO stage as it stands.
 
 The two clones had no copy of the locked limits beside them, so sign-off's ``lock`` check found
 nothing to compare and was not applicable in both sign-offs of both runs. ``signoff lock`` was then run in each clone with the locked limits in place (LOCK
-PASS, 0 of 1 locked files missing or changed).
+PASS, 0 of 1 locked files missing or changed), and both sign-offs of R17 were run again in its
+clone with them (see the end).
 
 Flow
 ----
@@ -163,3 +164,18 @@ The recorded figures
 
 ``runs/signoff.csv`` holds the figures that R17's two ``--record`` runs of ``make signoff``
 wrote.
+
+Sign-off of R17 with the locked limits in place
+-----------------------------------------------
+
+With the locked limits beside R17's clone, after its ``make signoff`` had ended, both sign-offs
+were run again on the same databases into folders of their own, without ``--record`` (one run of
+the closed database's sign-off, started beside the other sign-off and both hand-offs, was stopped
+by the machine running out of memory and was started again alone)::
+
+    SIGNOFF PASS quitman: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quitman-vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` passed in both (0 of 1 locked files missing or changed), and ``record`` found every
+figure as ``runs/signoff.csv`` has it. Every figure of both reports equals that of the run in
+``make signoff`` except the RTL simulation's own run time.

@@ -25,7 +25,9 @@ databases too, with 3.3 ps of hold at FF, but its four-state reset check failed:
 `$isunknown` read the known bus outputs as unknown in that one compile, and the check now uses
 the reduction operator (978c6c8); its failed step stands in R16's count. Neither clone had the
 locked limits beside it, so sign-off's `lock` check was not applicable in those runs;
-`signoff lock` passed in both clones afterwards with the locked limits in place. Earlier, run R14 passed with the ECO stage of 5a1af3b (run record R14 and R15).
+`signoff lock` passed in both clones afterwards, and both sign-offs of R17's databases, run
+again in its clone with the locked limits in place, gave SIGNOFF PASS with `lock` passing
+(`quitman` 29 passed, `quitman-vt` 30) and the same figures. Earlier, run R14 passed with the ECO stage of 5a1af3b (run record R14 and R15).
 Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13 (run record Release
 1.0), and the integration notes give its figures. R17's layout is signed off but not released:
 `signoff run --release` was not run on it, and no tag names it.
@@ -72,7 +74,7 @@ views taken 10% each way, so paths through the SRAMs are estimates.
 | Power | (estimate) | 86.0 mW at TT in the workload, the SRAMs' part from their typical-only models; 85.0 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
 | Leakage after the Vt recovery | below the closed database's 1.359 mW (goal at most 1.345) | 1.176 mW (quitman-vt) |
-| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (27 passed, `lock` not applicable); quitman-vt: SIGNOFF PASS (28 passed, `lock` not applicable); `signoff lock` in the clone: LOCK PASS |
+| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (27 passed in `make signoff`, `lock` not applicable; 29 passed when run again with the locked limits in place); quitman-vt: SIGNOFF PASS (28; 30 when run again) |
 
 The cell count is 47% over the estimate of 50,000, so the plan's size is corrected to the flow's
 synthesis at RTL freeze, with a band for synthesis and one for the final layout (Quitman-SME
