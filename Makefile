@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all synth floorplan place place-image cts route finish signoff handoff clean-handoff \
-  ci ci-flow ci-early check-floorplan check-floorplan-bad check-floorplan-stale-row check-targets check-targets-bad check-x-after-reset-bad clean-flow
+  ci ci-flow ci-early check-floorplan check-floorplan-bad check-floorplan-stale-row check-targets check-targets-bad check-x-after-reset-bad check-reset-cones check-reset-cones-bad clean-flow
 
 all: finish final-image
 
@@ -179,6 +179,15 @@ check-x-after-reset-bad:
 	  --work build/x_after_reset_bad/rtl
 	! python3 scripts/check_x_after_reset --netlist tests/cases/x_after_reset_bad/quitman_netlist.v \
 	  --work build/x_after_reset_bad/netlist
+
+# no asynchronously asserted reset reaches a register that it leaves alone
+check-reset-cones:
+	python3 scripts/check_reset_cones
+
+# must fail: a load and a clock gate enable masked by a reset that clears neither
+check-reset-cones-bad:
+	! python3 scripts/check_reset_cones --files rtl/reset_sync.sv rtl/clock_gate.sv \
+	  tests/cases/reset_cones_bad/reset_cones_bad.sv --top reset_cones_bad --work build/reset_cones_bad
 
 # must fail: a small layout and netlist that miss every target
 check-targets-bad:

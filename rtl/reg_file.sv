@@ -71,8 +71,11 @@ module reg_file #(
   logic acc_space;
   logic profile_space;
 
-  assign write_strobe = req_valid & req_we & ~req_cancel;
-  assign read_strobe = req_valid & ~req_we & ~req_cancel;
+  // req_cancel is asserted at any point of a core cycle, so it clears only the registers that
+  // carry a transfer (req_valid, the read requests and rsp_valid) and never reaches a register
+  // it leaves alone: a request that req_valid holds is carried out whole at the ending edge
+  assign write_strobe = req_valid & req_we;
+  assign read_strobe = req_valid & ~req_we;
   assign weight_space = (req_addr[11:8] == 4'h1) && (req_addr[7:0] < 8'(WEIGHTS));
   assign acc_space = (req_addr[11:8] == 4'h2) && (req_addr[7:0] < 8'(WEIGHTS));
   assign profile_space = (req_addr[11:8] == 4'h4);

@@ -100,7 +100,9 @@ module reg_port (
 
   assign port_reset = cfg_rst | core_rst_cfg;
   assign core_free = ~blocked_seen & ~cancel_seen & ~core_rst_seen & ~answer_seen;
-  assign start = ~port_reset & linked & core_free & ~request & ~ack_cycle & reg_req;
+  // the two reset views are asserted at any point of a cfg_clk cycle, so they clear registers
+  // and mask reg_ack but never reach, through logic alone, a register that they leave alone
+  assign start = linked & core_free & ~request & ~ack_cycle & reg_req;
   assign take = request & answer_seen & (answer_tag_seen == request_tag);
   assign stale = request & answer_seen & (answer_tag_seen != request_tag);
 
@@ -110,7 +112,6 @@ module reg_port (
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       request <= 1'b0;
-      request_tag <= 1'b0;
       linked <= 1'b0;
       ack_cycle <= 1'b0;
       reg_rdata <= '0;
@@ -129,13 +130,19 @@ module reg_port (
       reg_rdata <= take ? answer_data : '0;
 
       // withdraw on a stale answer and issue again with a new tag, so it cannot hold the handshake
-      if (start) begin
+      if (start)
         request <= 1'b1;
-        request_tag <= ~request_tag;
-      end else if (take || stale) begin
+      else if (take || stale)
         request <= 1'b0;
-      end
     end
+  end
+
+  // the tag is left alone by a core reset, which clears the request
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst)
+      request_tag <= 1'b0;
+    else if (start)
+      request_tag <= ~request_tag;
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -191,7 +198,7 @@ module reg_port (
       req_addr <= '0;
       req_wdata <= '0;
       answer_tag <= 1'b0;
-    end else if (accept && !req_cancel) begin
+    end else if (accept) begin
       req_we <= request_we;
       req_addr <= request_addr;
       req_wdata <= request_wdata;
@@ -202,7 +209,7 @@ module reg_port (
   always_ff @(posedge core_clk) begin
     if (core_rst)
       answer_data <= '0;
-    else if (respond && !req_cancel)
+    else if (respond)
       answer_data <= rsp_rdata;
   end
 
