@@ -237,6 +237,10 @@ pin changes no earlier than that arrival. An output delay of 500 ps leaves the c
 the next edge for its wire and the setup of its capturing register. With the minimum of 0, the hold
 of that register must be covered by the chip's paths.
 
+The fall of ``reg_ack`` when either reset pin is asserted is asynchronous and is not covered by the
+1.6 ns budget. A master that is not reset together with the port therefore sees it between its
+clock edges.
+
 At each corner the registers on port paths are clocked within the sign-off bar of the mean
 arrival, which is 5% of the period with a floor of 30 ps. That is 50 ps for ``core_clk`` and
 200 ps for ``cfg_clk``. The clock tree aims at 30 ps for the ``core_clk`` ports, and the worst
@@ -364,8 +368,9 @@ Delay search
 #. Read STATUS until SEARCHES has advanced and the engine mode reads 0.
 #. Read PROFILE[0] to PROFILE[255] and take the lag L whose entry has the largest magnitude.
 
-A search takes P (16 + LAGS + 2^PASS_LOG2) + LAGS core cycles, with P = ceil(256 / LAGS). At
-LAGS = 16 and the reset value of PASS_LOG2 this is 1,049,104 cycles, about 1.05 ms. Where the observed
+From the change to SEARCH to the cycle in which it completes, a search takes
+P (16 + LAGS + 2^PASS_LOG2) + LAGS + 10 core cycles, with P = ceil(256 / LAGS). At LAGS = 16 and
+the reset value of PASS_LOG2 this is 1,049,114 cycles, about 1.05 ms. Where the observed
 position is not known, the search is repeated for each of the 16 values of PHASE, and the phase and
 lag with the largest peak are kept. A wrong PHASE gives no clear peak as long as the dither is
 uncorrelated between samples.
@@ -387,8 +392,8 @@ Window readout
 #. Read STATUS again. If WINDOWS is unchanged, the 126 values come from one window. Otherwise the
    readout is repeated.
 
-Issued back to back, a readout takes at most about 8 us at 250 MHz, which is 126 reads of about 4
-``cfg_clk`` cycles and up to 48 core cycles each. Because WINDOWS wraps at 256, the check holds
+Issued back to back, a readout takes at most about 10 us at 250 MHz, which is 126 reads of
+7 ``cfg_clk`` cycles and up to 48 core cycles each. Because WINDOWS wraps at 256, the check holds
 only if a readout lasts fewer than 256 windows, which is 16 us at the shortest window
 (WINDOW_LOG2 = 6).
 

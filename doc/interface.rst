@@ -142,9 +142,13 @@ high. A request starts in the first cycle in which ``reg_req`` is high after res
 transfer. The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from that cycle until
 the transfer, and may keep ``reg_req`` high to start the next request in the cycle after it.
 ``reg_ack`` is high for exactly one cycle per transfer, and ``reg_rdata`` is valid in that cycle
-(0 for a write). ``reg_ack`` stays low while either domain is in reset. A register access takes
-5 to 6 ``cfg_clk`` cycles plus the core's own wait, which is at most 48 core cycles for an
-accumulator and LAGS core cycles for the profile.
+(0 for a write). ``reg_ack`` falls as soon as either reset pin is asserted, without waiting for a
+``cfg_clk`` edge, and stays low while either domain is in reset.
+
+From the request's first cycle to the transfer cycle, a register access takes 5 to 6 ``cfg_clk``
+cycles, or 6 to 7 when ``reg_req`` is held high from the previous transfer, plus the core's own
+wait. That wait is at most 48 core cycles for an accumulator and LAGS core cycles for the
+profile.
 
 Registers
 ---------
@@ -212,8 +216,11 @@ configuration reset leaves them all unchanged.
      - STATUS
      - RO
      - 0
-     - 1:0 engine mode, 2 settling, 3 held bank valid, 4 profile valid, 15:8 WINDOWS (completed
-       windows, wraps), 23:16 SEARCHES (completed searches, wraps), 31:24 PASS (pass in progress)
+     - 1:0 engine mode, 2 settling (in TRACK until the first used sample, in SEARCH while the
+       history is not yet valid and in the first 16 cycles of each pass), 3 held bank valid,
+       4 profile valid, 15:8 WINDOWS (completed windows, wraps), 23:16 SEARCHES (completed
+       searches, wraps), 31:24 PASS (pass in progress, P during the last write-out, 0 outside a
+       search)
    * - 0x011
      - SAMPLES
      - RO
@@ -249,8 +256,8 @@ Collisions
    * - Register write to WEIGHT[i] in the cycle the LMS updates weight i
      - The register write wins. The update of weight i in that cycle is lost, and the other
        weights update as usual.
-   * - Read of WEIGHT[i] in TRACK
-     - Returns the weight as it stood in one cycle of the access. Order against the updates is free.
+   * - Read of WEIGHT[i], STATUS or SAMPLES while the engine runs
+     - Returns the value as it stood in one cycle of the access. Order against the updates is free.
    * - Read of ACC[i] against the dump sweep
      - The read takes the macro's read slot for one cycle. The word that lost its slot is dumped
        in the next round, and no count is lost.
@@ -263,8 +270,8 @@ Collisions
    * - Write to CONTROL in the cycle a search completes
      - The register write wins.
    * - Change of MODE, LAG or PHASE in TRACK
-     - The window in progress is abandoned and the engine settles for 16 cycles. Weights keep
-       their values. A LAG or PHASE change starts a new window after the settle time.
+     - The window in progress is abandoned and the weights keep their values. After a LAG or
+       PHASE change the engine settles for 16 cycles and then starts a new window.
    * - Change of LAG or PHASE during a search
      - The register changes and the search goes on with the PHASE it captured at its start. The
        new values apply when the engine next enters TRACK.

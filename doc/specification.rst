@@ -249,7 +249,8 @@ partial counters, which are cleared as they are taken, and writes it back. The s
 64 read slots of a round. Address bit 5 selects the bank, and each bank uses 16 words per macro.
 At the end of a window the counters are copied to boundary registers and cleared. The next sweep
 flushes the copies into the finishing bank, after which that bank becomes the held bank and the
-window count is incremented. The first dump of each word in a new window overwrites the word
+window count is incremented. The swap and the increment come 19 cycles after the update of the
+window's last sample. The first dump of each word in a new window overwrites the word
 rather than adding to it. A register read of the held bank takes the read slot of its macro for
 one cycle. The word that lost its slot keeps counting and is dumped in the next round. No slot is
 taken during the two sweeps after a boundary or the first sweep of a window, so a read can wait up
@@ -270,35 +271,41 @@ observation sample when that flag is 1 and subtracts it when the flag is 0:
 
     profile[k LAGS + j] = sum over the pass's samples m of (f(m - K - k LAGS - j) ? obs_m : -obs_m)
 
-where f(n) is the flag at PHASE of word n. Each pass has three parts, of exactly
-SETTLE = 16 cycles for the new lag, LAGS cycles for the shift register to fill, and
-2^PASS_LOG2 cycles of accumulation, so the passes follow each other every
-16 + LAGS + 2^PASS_LOG2 cycles. At the end of a pass the LAGS results are written one per cycle to
-the ``fakeram7_256x32`` at their lag's address while the next pass settles and fills. Lags of 256
-and above are not written. A pass sum is at most 2^29 in magnitude.
+where f(n) is the flag at PHASE of word n. The first pass starts two cycles after the change to
+SEARCH takes effect in the core, so its first accumulation read is 18 + LAGS cycles after the
+change. Each pass has three parts, of exactly SETTLE = 16 cycles for the new lag, LAGS cycles for
+the shift register to fill, and 2^PASS_LOG2 cycles of accumulation, so the passes follow each other
+every 16 + LAGS + 2^PASS_LOG2 cycles. At the end of a pass the LAGS results are written one per
+cycle, in order of increasing lag, to the ``fakeram7_256x32`` at their lag's address while the
+next pass settles and fills. Lags of 256 and above are not written. A pass sum is at most 2^29 in
+magnitude.
 
-After the last write-out the engine returns to IDLE, CONTROL.MODE reads 0, the search count in
-STATUS is incremented and the profile becomes readable. Before the first search has completed
-since reset, reads of the profile return 0. A register read of the profile waits while a write-out
-runs (at most LAGS cycles). Weights and correlation accumulators hold during a search. A write of
-IDLE or TRACK to CONTROL during a search ends it at once. Results not yet written are discarded and
-profile entries already written stay.
+The last write-out ends LAGS + 9 cycles after the last accumulation read. The engine then returns
+to IDLE, CONTROL.MODE reads 0, the search count in STATUS is incremented and the profile becomes
+readable. Before the first search has completed since reset, reads of the profile return 0. A
+register read of the profile waits while a write-out runs (at most LAGS cycles). Weights and
+correlation accumulators hold during a search. A write of IDLE or TRACK to CONTROL during a search
+ends it at once. SAMPLES then counts the accumulation samples read up to 6 cycles before the
+change takes effect. Results not yet written are discarded and profile entries already written
+stay.
 
 Modes
 -----
 
 CONTROL.MODE selects IDLE (0), TRACK (1) or SEARCH (2). A write of 3 is stored as 0. A write that
-does not change the mode has no effect.
+does not change MODE, LAG or PHASE has no effect.
 
 No weight, partial counter or profile accumulator is updated until the pipeline holds consistent
-data. The first sample used after a change of mode, LAG or PHASE is the one read SETTLE = 16
-cycles after the change takes effect in the core. After a core reset the history holds no valid
-words, so no sample is used until 288 cycles after the synchronized reset is released, whatever
-the mode. STATUS shows the engine's mode and whether it is settling. The SAMPLES register counts
-the observation samples used, in TRACK and in the accumulation part of each pass.
+data. The first sample used in TRACK after a change of mode, LAG or PHASE is the one read
+SETTLE = 16 cycles after the change takes effect in the core. After a core reset the history holds
+no valid words, so no sample is used until 288 cycles after the synchronized reset is released,
+whatever the mode. A search started earlier starts its first pass at that time. STATUS shows the
+engine's mode and whether it is settling. The SAMPLES register counts the observation samples
+used, in TRACK and in the accumulation part of each pass.
 
 The last sample used in TRACK before a change of mode, LAG or PHASE is the one read 8 cycles
-before the change takes effect, 24 cycles ahead of the first read used at the new setting.
+before the change takes effect, 24 cycles ahead of the first TRACK read at the new setting, and
+26 + LAGS cycles ahead of a search's first accumulation read.
 Samples read between the two are not used. That sample and the one before it are in S and U when
 the change takes effect, and they update the weights, the correlation window and SAMPLES at the
 end of that cycle and the next, whatever the new mode. A window that they complete becomes the
@@ -313,7 +320,9 @@ handshake through two-flop synchronizers. The port holds address, data and direc
 registers, stable from the request's rise until it sees the acknowledgement, and the core holds its
 read data stable while its acknowledgement is high. Each request carries a one-bit tag, toggled for
 every new request, which the acknowledgement echoes. The port takes an acknowledgement only when
-its tag is the current one.
+its tag is the current one. A register write takes effect in the core in the third ``core_clk``
+cycle after the ``cfg_clk`` edge at which the port starts the request, or in the fourth if a
+synchronizer resolves late. For an isolated request that edge ends the request's first cycle.
 
 Each reset is asynchronous at its pin and synchronized in its own domain. Both clocks must run
 while either reset is asserted and after it is released. Every other flop has a
@@ -346,9 +355,9 @@ unblocked, with no cancel, no core reset and no acknowledgement, in two consecut
 blocked flag, the cancel and the core reset cross to the port through one synchronizer. These
 rules hold at any ratio of the two clocks.
 
-``reg_ack`` is low while either domain is in reset as the port sees it, so no transfer is accepted
-while the logic behind the port is in reset. The first access after either reset completes
-correctly.
+``reg_ack`` is gated by the port's views of both resets, which assert as soon as their pins do, so
+no transfer is accepted while the logic behind the port is in reset. The first access after either
+reset completes correctly.
 
 Clock gates (``ICGx1``) gate the weights, the partial counters, the boundary copies, the dither
 accumulators and register groups with an enable. Every gate's enable is ORed with its domain's
@@ -372,3 +381,7 @@ Short runs
 WINDOW_LOG2 and PASS_LOG2 reset to the specified lengths, 20 and 16, and accept shorter values, so
 a testbench can run complete windows and searches. A write stores WINDOW_LOG2 clamped to 6 to 20
 and PASS_LOG2 clamped to 4 to 16.
+
+A WINDOW_LOG2 write in TRACK applies to the window in progress, which ends with its next used
+sample if it already holds 2^WINDOW_LOG2 samples or more. A PASS_LOG2 write during a search
+applies in the same way to the pass in progress and its accumulation samples.
