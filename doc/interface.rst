@@ -270,8 +270,8 @@ Collisions
    * - Write to CONTROL in the cycle a search completes
      - The register write wins.
    * - Change of MODE, LAG or PHASE in TRACK
-     - The window in progress is abandoned and the weights keep their values. After a LAG or
-       PHASE change the engine settles for 16 cycles and then starts a new window.
+     - The window in progress is abandoned and the engine settles for 16 cycles. Weights keep
+       their values. A LAG or PHASE change starts a new window after the settle time.
    * - Change of LAG or PHASE during a search
      - The register changes and the search goes on with the PHASE it captured at its start. The
        new values apply when the engine next enters TRACK.

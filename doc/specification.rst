@@ -342,11 +342,12 @@ synchronous reset, because the ASAP7 scan flops have no reset pin.
        that reached the core before the reset is carried out a second time.
    * - ``cfg_rst_n`` alone
      - Clears the port side and drops a transfer in flight. The engine runs on. The core sees the
-       configuration reset through its own synchronizer, cancels any pending request (a read
-       waiting for a macro slot or a write-out is abandoned) and lowers its acknowledgement. The
-       port starts no request after the reset until it has seen the core's synchronized view of
-       the reset released and the acknowledgement low. A write that the core had already carried
-       out stays done, and one that it had not yet seen is lost.
+       configuration reset through its own synchronizer, abandons a read that waits for a macro
+       slot or a write-out and lowers its acknowledgement. The port starts no request after the
+       reset until it has seen the core's synchronized view of the reset released and the
+       acknowledgement low. A write is carried out whole or lost whole, as decided at a
+       ``core_clk`` edge. One that the core had already accepted stays done, and one that it had
+       not yet seen is lost.
 
 After either reset the core side stays blocked until it has seen the request low in two
 consecutive samples, so a request raised before the reset and still inside the synchronizer is
