@@ -97,7 +97,8 @@ The test command is
     make ci
 
 which runs the model tests, `signoff run signoff/quitman.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global
+lock,design,bench,coverage,mutants`, the four-state reset check, the reset cone check on the
+RTL and on a broken input, the flow through global
 placement, the floorplan check on the placed design and on a broken input, the target check on a
 broken input, and `signoff run --early` on the placed database. It takes about 30 minutes on 15
 cores. `.ci/run` installs what is missing and calls it.
@@ -152,6 +153,7 @@ Python 3.
 | `scripts/check_floorplan.py` | utilization, outline, keep-outs, pin sides, bus bit alignment, clock pin, macro orientation, bus stage bands, scan chains, routing layers, supply layers | `tests/cases/floorplan_bad` |
 | `scripts/scan_shift_sim` | a pattern flushed through every chain of a netlist in shift mode | `tests/cases/scan_shift_broken` |
 | `scripts/check_x_after_reset` | no control output unknown after either reset (Icarus, four-state, flops with a clock-to-output delay) | `tests/cases/x_after_reset_bad` (RTL and netlist) |
+| `scripts/check_reset_cones` | no asynchronously asserted reset view reaches, through logic alone, a register, clock gate enable or SRAM input that it does not force (three-valued evaluation of the RTL's gate netlist with the reset at 1) | `tests/cases/reset_cones_bad` |
 | `scripts/check_targets` | starting and final utilization, outline, pin sides, cell count against the synthesis at RTL freeze (73,282), Vt mix, leakage at TT | `tests/cases/targets_bad` |
 
 Skew and insertion delay at the port registers are measured by the sign-off command's `clocks`
