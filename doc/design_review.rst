@@ -6,7 +6,7 @@ budgets. Rows 1 to 9 come from that review, and rows 10 to 12 from a second revi
 which the Quitman-SME specification now settles. Every fix below is in the plan.
 Every bench run named below passes on the RTL of RTL freeze (fb0d5ab), in the sign-off command's
 bench check of run R06 (commit 5e7ff4b), of run R09 (commit 630800a), of run R14 (commit
-7381eed) and of run R17 (commit b6b202b).
+7381eed) and of run R17 (commit b6b202b), and on the RTL of 6f715dd in that of run R19.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +82,8 @@ bench check of run R06 (commit 5e7ff4b), of run R09 (commit 630800a), of run R14
      - minor
      - Both modular sums get two stages, and the ideal level has two stages of its own and joins at
        P3. K, the write latency and the settle time follow from that.
-     - setup at the slow corner in the sign-off of runs R05, R09, R14 and R17, met by +50.0,
-       +23.9, +16.1 and +31.1 ps on every path, these units' included
+     - setup at the slow corner in the sign-off of runs R05, R09, R14, R17 and R19, met by +50.0,
+       +23.9, +16.1, +31.1 and +59.3 ps on every path, these units' included
    * - 8
      - M7 is vertical in ASAP7, so the bus cannot cross on M7. A grid of M5 and M6 straps under an
        M8 and M9 mesh has no vertical layer between M6 and M8, which leaves the lower grid
@@ -92,7 +92,7 @@ bench check of run R06 (commit 5e7ff4b), of run R09 (commit 630800a), of run R14
      - The bus crosses on M6 in a reserved band over the macro groups and on M4 elsewhere. Sparse
        vertical M7 straps join M6 to M8, with cut pitches set for the deck.
      - the CI check for unconnected supplies, ``signoff run --early``, and the grid and IR checks
-       of the full sign-off runs R05, R08, R09, R14 and R17
+       of the full sign-off runs R05, R08, R09, R14, R17 and R19
    * - 9
      - Sizing the core from the synthesized plain flops and swapping in scan flops afterwards
        raises the starting utilization from 52% to about 56%.

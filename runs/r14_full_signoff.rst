@@ -225,4 +225,4 @@ hold +12.0 ps and one pin over the slew limit, ``u_bus_pipe/_2042_/A`` at 324.5 
 
 R15 is therefore not an uninterrupted run; it is the run on which the forms of the stage after
 5a1af3b were tried, and the only run of the stage of 3284418 up to runs R16 and R17. Its
-``runs/signoff.csv`` rows were not kept: the file recorded run R14, and records run R17 since.
+``runs/signoff.csv`` rows were not kept: the file recorded run R14, then run R17, and records run R19 since.

@@ -162,8 +162,8 @@ again with the new check, and its failed step stands in its count.
 The recorded figures
 --------------------
 
-``runs/signoff.csv`` holds the figures that R17's two ``--record`` runs of ``make signoff``
-wrote.
+``runs/signoff.csv`` held the figures that R17's two ``--record`` runs of ``make signoff``
+wrote, until run R19's replaced them (record R18 and R19).
 
 Sign-off of R17 with the locked limits in place
 -----------------------------------------------

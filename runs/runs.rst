@@ -186,4 +186,24 @@ given only where the run reached the stage that measures them.
      - 0
      - 0
      - 10,474 cells, 23,829 core
-     - uninterrupted clean-checkout run; the recorded sign-off (record R16 and R17)
+     - uninterrupted clean-checkout run; the recorded sign-off up to R19 (record R16 and R17)
+   * - R18
+     - 6f715dd
+     - GDS, SIGNOFF PASS, every own step passing
+     - +63.0
+     - 0
+     - +4.1 at FF
+     - 0
+     - 0
+     - 10,393 cells, 23,829 core
+     - RTL of the configuration reset mend, beside R19; ECO stage added 56 hold buffers (record R18 and R19)
+   * - R19
+     - 6f715dd
+     - GDS, SIGNOFF PASS, every own step passing
+     - +59.3
+     - 0
+     - +9.9 at FF
+     - 0
+     - 0
+     - 10,381 cells, 23,829 core
+     - uninterrupted clean-checkout run; the recorded sign-off (record R18 and R19)

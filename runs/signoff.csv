@@ -3,33 +3,33 @@ quitman,bench_bus_latency_cycles,2
 quitman,bench_cycles,54715
 quitman,bench_lms_loop_cycles,5
 quitman,bench_obs_per_kcycle,1000
-quitman,cell_area_um2,10473.7
+quitman,cell_area_um2,10381.1
 quitman,core_area_um2,23829
 quitman,die_area_um2,25220.5
-quitman,excepted_endpoints,395
+quitman,excepted_endpoints,212
 quitman,exceptions,14
-quitman,hold_slack_ns,0.012101
+quitman,hold_slack_ns,0.00986
 quitman,max_delays_ns,1
 quitman,period_ns,1
-quitman,power_mw,85.9787
-quitman,setup_slack_ns,0.031087
-quitman,synth_cells,73282
+quitman,power_mw,85.763
+quitman,setup_slack_ns,0.059253
+quitman,synth_cells,72324
 quitman,timed_endpoints,39804
-quitman,wire_length_um,636904
+quitman,wire_length_um,633441
 quitman-vt,bench_bus_latency_cycles,2
 quitman-vt,bench_cycles,54715
 quitman-vt,bench_lms_loop_cycles,5
 quitman-vt,bench_obs_per_kcycle,1000
-quitman-vt,cell_area_um2,10473.7
+quitman-vt,cell_area_um2,10381.1
 quitman-vt,core_area_um2,23829
 quitman-vt,die_area_um2,25220.5
-quitman-vt,excepted_endpoints,395
+quitman-vt,excepted_endpoints,212
 quitman-vt,exceptions,14
-quitman-vt,hold_slack_ns,0.012142
+quitman-vt,hold_slack_ns,0.012188
 quitman-vt,max_delays_ns,1
 quitman-vt,period_ns,1
-quitman-vt,power_mw,85.0197
-quitman-vt,setup_slack_ns,0.031497
-quitman-vt,synth_cells,73282
+quitman-vt,power_mw,84.779
+quitman-vt,setup_slack_ns,0.045152
+quitman-vt,synth_cells,72324
 quitman-vt,timed_endpoints,39804
-quitman-vt,wire_length_um,636904
+quitman-vt,wire_length_um,633441

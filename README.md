@@ -8,73 +8,73 @@ delay search correlates the observation with the dither to find the observation 
 holds nine SRAMs: four history register files, four correlation register files and one profile
 RAM. It is configured over a 250 MHz register port and carries eight scan chains.
 
-![Routed layout, run R17](runs/r17_final.png)
+![Routed layout, run R19](runs/r19_final.png)
 
-The picture shows the routed design of run R17 (200.9 x 125.6 um), with cells coloured by unit and
+The picture shows the routed design of run R19 (200.9 x 125.6 um), with cells coloured by unit and
 the clock tree, repair and hold buffers in grey. The bus stages sit in bands at the west and east
 edges, the history macros beside stage 1, the correlation macros beside stage 2, the profile SRAM
 in the north-east corner with the dither correlator west of it, and the predictor, weights and
 engine control in the middle.
 
-**Status: signed off from a clean checkout (run R17).** Runs R16 and R17 each ran `make
-signoff` without a stop in a clean clone of b6b202b, whose code is that of 3284418 (run record R16
-and R17). R17 gave SIGNOFF PASS for the closed database (`quitman`) and for the database after the
-Vt recovery (`quitman-vt`), and the scan shift simulation, the four-state reset check, the target
-check, the Vt report and the hand-off read-back all passed. R16 gave SIGNOFF PASS for both
-databases too, with 3.3 ps of hold at FF, but its four-state reset check failed: Icarus's
-`$isunknown` read the known bus outputs as unknown in that one compile, and the check now uses
-the reduction operator (978c6c8); its failed step stands in R16's count. Neither clone had the
-locked limits beside it, so sign-off's `lock` check was not applicable in those runs;
-`signoff lock` passed in both clones afterwards, and both sign-offs of R17's databases, run
-again in its clone with the locked limits in place, gave SIGNOFF PASS with `lock` passing
-(`quitman` 29 passed, `quitman-vt` 30) and the same figures. Earlier, run R14 passed with the ECO stage of 5a1af3b (run record R14 and R15).
-Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13 (run record Release
-1.0), and the integration notes give its figures. R17's layout is signed off but not released:
-`signoff run --release` was not run on it, and no tag names it.
+**Status: signed off from a clean checkout (run R19).** Runs R18 and R19 each ran `make
+signoff` without a stop in a clean clone of 6f715dd, with the locked limits beside it (run
+record R18 and R19). Both gave SIGNOFF PASS for the closed database (`quitman`, 28 passed) and
+for the database after the Vt recovery (`quitman-vt`, 29 passed), with `lock` passing, and in
+both the scan shift simulation, the four-state reset check, the target check, the Vt report and
+the hand-off read-back passed. R19 is the recorded sign-off, with 9.9 ps of hold at FF where
+R18 has 4.1. Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13 (run
+record Release 1.0), and the integration notes give its figures. R19's layout is signed off but
+not released: `signoff run --release` was not run on it, and no tag names it.
 
 The clock tree step does not repeat exactly at 8 threads, so every full run builds its own
-layout from the tree on: R14, R15, R16 and R17 passed, run R12 missed hold by 1.8 ps at FF, and
-R16 passed with little margin (hold +3.3 ps at FF, port registers 45.9 ps from the mean against
-50).
+layout from the tree on. R14 to R19 passed, run R12 missed hold by 1.8 ps at FF, and R16 and
+R18 passed with 3.3 and 4.1 ps of hold at FF.
 
 ## RTL freeze
 
-RTL freeze is declared at commit fb0d5ab, the last change to `rtl/`, with LAGS = 16. The flow
-synthesizes it to 73,282 standard cells and 9 macros (11,668 um2, runs R05 and R08). The 52% starting
+RTL freeze is declared at commit fb0d5ab with LAGS = 16. The flow synthesizes it to 73,282
+standard cells and 9 macros (11,668 um2, runs R05 and R08). The 52% starting
 utilization then gives a core of 196.560 x 121.230 um (23,829 um2) inside a die of 200.880 x
 125.550 um (25,220 um2), 1.600:1 with the long side east-west. This outline is now a goal of the
 locked limits (die_area_um2 at most 25,221), and the floorplan keeps it rather than solving it
 again from the netlist. CI runs coverage from here on, and every RTL change needs a reason from a report, a
 review or a failing test, recorded in `runs/`.
 
+One change has gone into `rtl/` since the freeze. In 6f715dd the core's view of the configuration
+reset, which asserts at any point of a core cycle, stopped reaching the configuration registers
+and clock gate enables through the write and read strobes, which could tear a write as it
+landed. The reset cone check found 183 such register and gate inputs before it and none after
+(run record R18 and R19). The RTL of 6f715dd synthesizes to 72,324 cells and 9 macros (runs R18 and R19), 0.987 times
+the plan, which stays at 73,282.
+
 ## Targets and results
 
-Figures are from run R17 (clean checkout of b6b202b, code of 3284418, RTL of fb0d5ab, Vt
-recovery of 747fcbe). Timing is extracted, with 5% OCV and the SRAMs' typical-only
-views taken 10% each way, so paths through the SRAMs are estimates.
+Figures are from run R19 (clean checkout of 6f715dd, RTL of 6f715dd, Vt recovery of 747fcbe).
+Timing is extracted, with 5% OCV and the SRAMs' typical-only views taken 10% each way, so paths
+through the SRAMs are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +31.1 ps at SS, +222 ps at TT, +282 ps at FF |
-| Hold | met at every corner | +37.1 ps at SS, +22.2 ps at TT, +12.1 ps at FF |
-| Port registers | within 50 ps of the mean clock arrival | 23.8 ps at worst (20.2 at SS, 21.4 at TT, 23.8 at FF); mean arrival 505 ps at SS |
-| Clock slew | 60 ps at TT | 39.6 ps |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +59.3 ps at SS, +195 ps at TT, +270 ps at FF |
+| Hold | met at every corner | +17.9 ps at SS, +22.1 ps at TT, +9.9 ps at FF |
+| Port registers | within 50 ps of the mean clock arrival | 24.4 ps at worst (24.4 at SS, 22.6 at TT, 21.5 at FF); mean arrival 486 ps at SS |
+| Clock slew | 60 ps at TT | 49.9 ps |
 | Sample bus latency | exactly 2 cycles | 2 (bench) |
 | Observation samples consumed | 1,000 per 1,000 cycles | 1,000 (bench) |
 | LMS loop | at most 5 cycles | 5 (bench) |
-| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 73,282 after synthesis, 76,920 in the final layout (1.050 times), both within their bars |
-| Starting utilization | 52% | 52.06% |
+| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 72,324 after synthesis (0.987 times), 75,793 in the final layout (1.034 times), both within their bars |
+| Starting utilization | 52% | 51.80% |
 | Outline | 1.6:1, long side east-west | 200.880 x 125.550 um, 1.600:1 (die 25,220 um2, goal at most 25,221) |
 | Pin sides | bus west and east, observation north, register port south | as specified |
 | Routing | M1 to M7 for signals, M8 and M9 for power | routed with no violation; DRC and LVS pass |
 | Scan | full scan, eight chains | 8 chains of 1,174 to 1,175 flops; shift simulation of the final netlist: no mismatch |
-| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 68.1%, LVT 8.7%, SLVT 23.2% of 76,920 cells, 186.3 uW of cell leakage at TT; after the Vt recovery: RVT 93.9%, LVT 5.9%, SLVT 0.3%, 14.8 uW, with 31.5 ps of setup at SS |
-| Static IR drop | within 3% per rail | 1.41% on VDD, 1.16% on VSS |
-| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit: worst slew 290.1 ps at SS closed, 290.1 ps after the Vt recovery (limit 320); every switching port buffered |
-| Power | (estimate) | 86.0 mW at TT in the workload, the SRAMs' part from their typical-only models; 85.0 mW after the Vt recovery |
+| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 67.5%, LVT 8.6%, SLVT 23.9% of 75,793 cells, 188.2 uW of cell leakage at TT; after the Vt recovery: RVT 94.6%, LVT 5.3%, SLVT 0.1%, 13.3 uW, with 45.2 ps of setup at SS |
+| Static IR drop | within 3% per rail | 1.38% on VDD, 1.21% on VSS |
+| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit: worst slew 283.1 ps at SS closed, 286.9 ps after the Vt recovery (limit 320); every switching port buffered |
+| Power | (estimate) | 85.8 mW at TT in the workload, the SRAMs' part from their typical-only models; 84.8 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
-| Leakage after the Vt recovery | below the closed database's 1.359 mW (goal at most 1.345) | 1.176 mW (quitman-vt) |
-| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (27 passed in `make signoff`, `lock` not applicable; 29 passed when run again with the locked limits in place); quitman-vt: SIGNOFF PASS (28; 30 when run again) |
+| Leakage after the Vt recovery | below the closed database's 1.361 mW (goal at most 1.345) | 1.175 mW (quitman-vt) |
+| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 passed, `lock` passing); quitman-vt: SIGNOFF PASS (29 passed) |
 
 The cell count is 47% over the estimate of 50,000, so the plan's size is corrected to the flow's
 synthesis at RTL freeze, with a band for synthesis and one for the final layout (Quitman-SME
@@ -119,6 +119,10 @@ flow took 2 hours 35 minutes to GDS (the ECO stage 62 minutes of it), the sign-o
 minutes, the Vt recovery 21 and its sign-off 23. In runs R16 and R17, side by side, the flow
 took 2 hours 25 minutes to GDS (detailed routing about 85 minutes, the ECO stage 4 with nothing
 to repair), the sign-off command about 46 minutes, the Vt recovery 20 and its sign-off about 49.
+In runs R18 and R19, side by side, the flow took 1 hour 36 minutes to GDS (detailed routing about
+36 minutes, the ECO stage about 35 with one round of repair), the sign-off command about 17
+minutes, the Vt recovery 11 and its sign-off 22, the hand-off 9, and `make signoff` 2 hours 38
+minutes in all.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make finish` (routed, ECO stage, filled and streamed), `make handoff` (GDS, LEF,
@@ -161,8 +165,8 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
 
 ## Known weaknesses
 
-- Four control mutants of the sign-off draw survive the bench (16 of 20 caught, bar 14; all
-  30 of the general draw are caught). Three cannot change what the ports show, and the fourth
+- Four control mutants of the sign-off draw survive the bench in run R19 (16 of 20 caught, bar
+  14; all 30 of the general draw are caught). Three cannot change what the ports show, and the fourth
   changes only clock activity inside the block:
   - `rtl/corr_acc.sv:227`, the enable of the partial-counter clock gate stuck at 1: while the
     sweep is idle and update, abandon and reset are low, no counter is counting and none is
@@ -170,12 +174,7 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
     value. Only the gate's clock activity changes. The mutants check simulates a flattened
     netlist of the mutant, in which the gate has no hierarchical name that the bench could
     watch, so no bench assertion can see it.
-  - `rtl/corr_acc.sv:132`, the held bank loaded in every cycle instead of at the swap: outside a
-    flush the held bank already equals the flush bank, so the mutant differs only from two cycles
-    after a flush starts until the swap. In that interval held-bank reads wait on the pending
-    swap, and the sweep cannot restart, because update stays low for 24 cycles after the setting
-    change that ended the flush, while the swap comes 3 cycles after the flush ends.
-  - `rtl/reg_port.sv:105`, the stale-tag compare stuck at 0: the core takes the tag when it
+  - `rtl/reg_port.sv:107`, the stale-tag compare stuck at 0: the core takes the tag when it
     accepts the request it answers. After a reset on either side the port starts no request
     until it has seen the core unblocked with its answer low, and the core gets there only after
     it has seen the old request withdrawn, so an answer seen while a request waits always
@@ -186,29 +185,44 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
     to the profile RAM. The extra response reaches the port within four core cycles of the
     cancel, when the same cancel has already cleared the port's core side, and no new request is
     accepted until the port has seen the core unblocked, so the response is dropped.
+  - `rtl/reg_port.sv:201`, the request's direction, address, data and tag loaded into the core
+    side in every cycle instead of at accept: the port changes those registers only when it
+    starts a request, and it starts one only after it has seen the core's answer to the previous
+    one fall, which the core lowers only after it has responded and seen that request withdrawn.
+    The fields therefore hold one request from before its accept until after its answer, and
+    each extra load repeats what the core side already holds. At a configuration reset the
+    cancel drops the transfer no later than the edge at which the port's cleared fields could
+    first reach the core side. In silicon the extra loads would sample the fields while they
+    change, which a zero-delay simulation does not show.
+  - `rtl/corr_acc.sv:132`, the held bank loaded in every cycle instead of at the swap, which
+    survived earlier draws, is now set aside by the command (not proved) as a change seen only
+    at a RAM's pins or in reads that no output uses.
 - The layout is not reproducible run to run: the clock tree step gave 2,089, 2,208, 2,128,
-  1,896, 1,955, 2,080 and 2,142 hold buffers in runs R10, R11, R12, R14, R15, R16 and R17 (the
-  last four with the scan gates placed earlier) from inputs that differ in no stage before it;
-  R16 and R17 were clones of one commit. Each clean-checkout `make signoff` builds its own
-  layout: R14's to R17's passed, R12's missed hold by 1.8 ps at FF, and R16's passed with hold
-  +3.3 ps at FF and its port registers 45.9 ps from the mean (bar 50). The ECO stage repairs only
-  below 3 ps, so such a layout goes to GDS with that margin.
+  1,896, 1,955, 2,080, 2,142, 1,775 and 1,973 hold buffers in runs R10, R11, R12, R14, R15, R16,
+  R17, R18 and R19. R16 and R17 were clones of one commit, as were R18 and R19, and each pair
+  built two different trees from the same inputs. Each clean-checkout `make signoff` builds its own layout: R14's to
+  R19's passed, R12's missed hold by 1.8 ps at FF, R16's passed with hold +3.3 ps at FF and its
+  port registers 45.9 ps from the mean (bar 50), and R18's with hold +4.1 ps at FF. The ECO
+  stage starts a repair only below 3 ps and repairs every endpoint below 10 ps, but R18's
+  round, which found hold at +0.5 ps, ended at +4.1 ps once routed again, so a layout can reach
+  GDS with a few picoseconds of margin.
 - The stages before the ECO stage time the input and output paths from the reference register
   that the clock tree step chose when it read the constraints, on placement estimates; global
   routing reads the constraints that step wrote. On run R12's routed database the ECO stage,
   reading them before the extracted parasitics, saw hold 13 ps better than sign-off's constraints
   on an input path. Only the ECO stage reads them after extraction, so the hold repair of global
   routing is aimed with that error.
-- The ECO stage's second round has run only in the trial on run R12's database, in the form that
-  did not yet hold cells in place, where it left six slew pins (446 ps) on bus repeaters that
-  legalization had moved. R14 and R15 needed one round, and R16 and R17 none. Run R14 used the
-  stage of 5a1af3b; the later forms (faster drivers for slew, outside incremental global routing)
-  have repaired only in run R15, which was not an uninterrupted run; in R16 and R17, the
-  uninterrupted runs of the stage as it stands, it timed the block and had nothing to repair.
+- The ECO stage's repair round ran in both uninterrupted runs R18 and R19 (R18: 56 hold
+  buffers; R19: one driver made faster for four slew pins, one flavour swap for setup and 7 hold
+  buffers), each followed by a second round with nothing to repair. A second round with repairs
+  has run only in the trial on run R12's database, in the form that did not yet hold cells in
+  place, where it left six slew pins (446 ps) on bus repeaters that legalization had moved.
 - In the trial on run R12's database, incremental global routing in the ECO stage took bus
   crossing nets from M6 to M2 and M3 (slew up to 514 ps), three of four of them with no pin
-  moved. Holding cells in place answers only the moved ones, and no run since has inserted a
-  cell in the stage, so a stage that adds hold buffers may still lose the crossing's layers.
+  moved. R18 and R19 inserted hold buffers in the stage and gave 632 and 279 nets new global
+  routing, and their worst slew after it was 314.2 and 283.1 ps (limit 320). R18's worst pin sits
+  on a bus crossing net of 112 um that ran partly on M2 to M4 before the stage as well; whether
+  the stage moved other crossing nets to lower layers was not measured.
 - A cell that changes flavour inside incremental global routing loses the wires of its nets
   (run R15), so a round whose repairs swap any flavour routes the whole block again, as in run
   R14 for one swap, where a swap outside it would keep the routing.
@@ -218,7 +232,8 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
   took 43 minutes in run R12 and 62 in run R14 where the earlier form took about 25.
 - The four-state reset check failed on run R16's netlist in one compile and passed on it in
   five others: Icarus 13's `$isunknown` read a known 272-bit concatenation as unknown. The check
-  now uses the reduction operator and passed three times on each of R16's and R17's netlists;
+  now uses the reduction operator and passed three times on each of R16's and R17's netlists
+  and once on each of R18's and R19's;
   why Icarus read it so was not found. No other file of the project calls `$isunknown`.
 - The Vt recovery's slew check holds pins 32 ps under the limit (or where they started); its
   parser of the timer's report was seen to stop on a line without its four fields and on a
