@@ -235,6 +235,10 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
   now uses the reduction operator and passed three times on each of R16's and R17's netlists
   and once on each of R18's and R19's;
   why Icarus read it so was not found. No other file of the project calls `$isunknown`.
+- The reset cone check reads the RTL mapped to generic gates by Yosys, not the final netlist
+  with its scan muxes, and it does not follow a reset into a register's clock pin. No bench test shows a torn write, because in a zero-delay simulation
+  every bit sees the reset at the same instant, and a bench that watched the write strobe inside
+  the design would break the sign-off command's rule against reaching inside it.
 - The Vt recovery's slew check holds pins 32 ps under the limit (or where they started); its
   parser of the timer's report was seen to stop on a line without its four fields and on a
   heading without its column titles, in a tclsh run, not in a test that CI runs.
