@@ -195,6 +195,19 @@ Own steps
 R19 is the recorded sign-off, for its larger hold margin at FF and its lower worst slew, and
 ``runs/signoff.csv`` holds the figures that its two ``--record`` runs wrote.
 
+Sign-off of R19 against the recorded figures
+--------------------------------------------
+
+After ``make signoff`` had ended, R19's clone was brought to 7e307d9, which changes no file that
+sign-off reads apart from ``runs/signoff.csv``, now R19's own figures. Both sign-offs were run
+again on the same databases into folders of their own, without ``--record``::
+
+    SIGNOFF PASS quitman: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quitman-vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` found every figure as ``runs/signoff.csv`` has it (19 of 19 items), and every figure
+of both reports equals that of the run in ``make signoff``.
+
 Not checked
 -----------
 

@@ -22,7 +22,9 @@ record R18 and R19). Both gave SIGNOFF PASS for the closed database (`quitman`, 
 for the database after the Vt recovery (`quitman-vt`, 29 passed), with `lock` passing, and in
 both the scan shift simulation, the four-state reset check, the target check, the Vt report and
 the hand-off read-back passed. R19 is the recorded sign-off, with 9.9 ps of hold at FF where
-R18 has 4.1. Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13 (run
+R18 has 4.1. Run again on R19's databases without `--record`, both sign-offs passed with
+`record` finding every figure as `runs/signoff.csv` has it (`quitman` 29 passed, `quitman-vt`
+30). Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13 (run
 record Release 1.0), and the integration notes give its figures. R19's layout is signed off but
 not released: `signoff run --release` was not run on it, and no tag names it.
 
@@ -74,7 +76,7 @@ through the SRAMs are estimates.
 | Power | (estimate) | 85.8 mW at TT in the workload, the SRAMs' part from their typical-only models; 84.8 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
 | Leakage after the Vt recovery | below the closed database's 1.361 mW (goal at most 1.345) | 1.175 mW (quitman-vt) |
-| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 passed, `lock` passing); quitman-vt: SIGNOFF PASS (29 passed) |
+| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 passed in `make signoff`, `lock` passing; 29 with `record` when run again); quitman-vt: SIGNOFF PASS (29; 30 when run again) |
 
 The cell count is 47% over the estimate of 50,000, so the plan's size is corrected to the flow's
 synthesis at RTL freeze, with a band for synthesis and one for the final layout (Quitman-SME
