@@ -206,7 +206,7 @@ again on the same databases into folders of their own, without ``--record``::
     SIGNOFF PASS quitman-vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``record`` found every figure as ``runs/signoff.csv`` has it (19 of 19 items), and every figure
-of both reports equals that of the run in ``make signoff``.
+of both reports equals that of the run in ``make signoff`` except the RTL simulation's own run time.
 
 Not checked
 -----------
