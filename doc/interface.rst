@@ -145,10 +145,10 @@ the transfer, and may keep ``reg_req`` high to start the next request in the cyc
 (0 for a write). ``reg_ack`` falls as soon as either reset pin is asserted, without waiting for a
 ``cfg_clk`` edge, and stays low while either domain is in reset.
 
-From the request's first cycle to the transfer cycle, a register access takes 5 to 6 ``cfg_clk``
-cycles, or 6 to 7 when ``reg_req`` is held high from the previous transfer, plus the core's own
-wait. That wait is at most 48 core cycles for an accumulator and LAGS core cycles for the
-profile.
+At 250 MHz, from the request's first cycle to the transfer cycle, a register access takes 5 to 6
+``cfg_clk`` cycles, or 6 to 7 when ``reg_req`` is held high from the previous transfer, plus the
+core's own wait. Below 250 MHz either can be one cycle shorter. That wait is at most 48 core
+cycles for an accumulator and LAGS core cycles for the profile.
 
 Registers
 ---------

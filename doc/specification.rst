@@ -322,7 +322,8 @@ read data stable while its acknowledgement is high. Each request carries a one-b
 every new request, which the acknowledgement echoes. The port takes an acknowledgement only when
 its tag is the current one. A register write takes effect in the core in the third ``core_clk``
 cycle after the ``cfg_clk`` edge at which the port starts the request, or in the fourth if a
-synchronizer resolves late. For an isolated request that edge ends the request's first cycle.
+synchronizer resolves late. A WEIGHT write reaches the weight two cycles later. For an isolated
+request that edge ends the request's first cycle.
 
 Each reset is asynchronous at its pin and synchronized in its own domain. Both clocks must run
 while either reset is asserted and after it is released. Every other flop has a
