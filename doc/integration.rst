@@ -153,7 +153,7 @@ held by ``core_rst_n``.
 
 ``cfg_clk`` clocks the register port and is asynchronous to ``core_clk``. No phase or frequency
 relation is assumed, and the crossings go through two-flop synchronizers. ``cfg_clk`` may run at
-any frequency up to 250 MHz, and a slower clock only lengthens the register accesses.
+any frequency up to 250 MHz.
 
 The insertion delay from each clock pin to the registers is carried by the Liberty views as the
 minimum and maximum clock tree paths of the pin, and is already counted in their setup, hold and
