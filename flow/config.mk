@@ -23,6 +23,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical corner, at which sign-off holds the clock-pin slew; the ECO stage times it apart
+export QUITMAN_TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export ASAP7_USE_VT            = RVT LVT SLVT
@@ -94,5 +96,6 @@ $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(QUITMAN_FLOW_SDC)
 $(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/eco_extract.tcl $(QUITMAN_FLOW_SDC)
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_clock.tcl \
+  $(FLOW_DIR)/clock_check.tcl $(QUITMAN_FLOW_SDC)
 $(FLOW_RESULTS)/6_final.odb: $(PRE_FINAL_REPORT_TCL)

@@ -28,6 +28,7 @@ proc eco_parasitics { odb spef log } {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  set ::eco_spef $spef
 }
 eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco.spef \
   $::env(LOG_DIR)/5_3_eco_extract.log
@@ -107,13 +108,18 @@ proc eco_faster_drivers { } {
   return $swapped
 }
 
+# clock repair before each round (eco_clock.tcl)
+source [file join [file dirname [info script]] eco_clock.tcl]
+
 set block [ord::get_db_block]
 for { set round 1 } { 1 } { incr round } {
+  eco_clock_repair $round [expr { $round <= $eco_rounds }]
+  set upsize [llength $::eco_clock_upsize]
   lassign [eco_figures] setup hold slews caps
-  utl::info FLW 361 [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-    $round $setup $hold $slews $caps]
+  utl::info FLW 361 [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d clock leaf drivers to upsize" \
+    $round $setup $hold $slews $caps $upsize]
   report_check_types -max_slew -max_capacitance -violators
-  if { $setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $caps == 0 } {
+  if { $setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $caps == 0 && $upsize == 0 } {
     utl::info FLW 362 "ECO round $round: nothing to repair"
     break
   }
@@ -125,14 +131,14 @@ for { set round 1 } { 1 } { incr round } {
     lassign [eco_figures] setup hold slews caps
     utl::info FLW 370 [format "ECO round %d after faster drivers: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
       $round $setup $hold $slews $caps]
-    if { $setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $caps == 0 } {
+    if { $setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $caps == 0 && $upsize == 0 } {
       utl::info FLW 362 "ECO round $round: nothing more to repair, the routing is kept"
       break
     }
   }
   if { $round > $eco_rounds } {
-    utl::warn FLW 368 [format "ECO: %d rounds left setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-      $eco_rounds $setup $hold $slews $caps]
+    utl::warn FLW 368 [format "ECO: %d rounds left setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d clock leaf drivers to upsize" \
+      $eco_rounds $setup $hold $slews $caps $upsize]
     break
   }
 
@@ -146,6 +152,9 @@ for { set round 1 } { 1 } { incr round } {
   # Setup is repaired by sizing alone. Both repairs take every endpoint below the repair margin,
   # since the routing below moves the slack of all paths a little.
   global_route -start_incremental
+  if { $upsize > 0 } {
+    eco_clock_upsize $round
+  }
   if { $slews > 0 || $caps > 0 } {
     repair_design -slew_margin 0 -cap_margin 0 -verbose
   }
