@@ -207,3 +207,33 @@ given only where the run reached the stage that measures them.
      - 0
      - 10,381 cells, 23,829 core
      - uninterrupted clean-checkout run; the recorded sign-off (record R18 and R19)
+   * - R20
+     - 2c1bcc7
+     - GDS, SIGNOFF PASS (quitman); stopped by hand after it
+     - +54.4
+     - 0
+     - +8.6 at FF
+     - 0
+     - 0
+     - 10,368 cells, 23,829 core
+     - clean clone of the commit that failed the clocks check elsewhere; port registers 38.1 ps, clock slew 47.9 ps (record R20 to R22)
+   * - R21
+     - f5b30e6
+     - GDS, SIGNOFF PASS, every own step passing
+     - +64.3
+     - 0
+     - +9.9 at FF
+     - 0
+     - 0
+     - 10,381 cells, 23,829 core
+     - ECO stage's clock repair, changing nothing; make stopped once in detailed routing and started again; the recorded sign-off (record R20 to R22)
+   * - R22
+     - f5b30e6
+     - GDS, SIGNOFF PASS (quitman)
+     - +36.8
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - 10,442 cells, 23,829 core
+     - uninterrupted, beside R21; clock repair gave ten leaf drivers LVT (record R20 to R22)

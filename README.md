@@ -8,29 +8,32 @@ delay search correlates the observation with the dither to find the observation 
 holds nine SRAMs: four history register files, four correlation register files and one profile
 RAM. It is configured over a 250 MHz register port and carries eight scan chains.
 
-![Routed layout, run R19](runs/r19_final.png)
+![Routed layout, run R21](runs/r21_final.png)
 
-The picture shows the routed design of run R19 (200.9 x 125.6 um), with cells coloured by unit and
+The picture shows the routed design of run R21 (200.9 x 125.6 um), with cells coloured by unit and
 the clock tree, repair and hold buffers in grey. The bus stages sit in bands at the west and east
 edges, the history macros beside stage 1, the correlation macros beside stage 2, the profile SRAM
 in the north-east corner with the dither correlator west of it, and the predictor, weights and
 engine control in the middle.
 
-**Status: signed off from a clean checkout (run R19).** Runs R18 and R19 each ran `make
-signoff` without a stop in a clean clone of 6f715dd, with the locked limits beside it (run
-record R18 and R19). Both gave SIGNOFF PASS for the closed database (`quitman`, 28 passed) and
-for the database after the Vt recovery (`quitman-vt`, 29 passed), with `lock` passing, and in
-both the scan shift simulation, the four-state reset check, the target check, the Vt report and
-the hand-off read-back passed. R19 is the recorded sign-off, with 9.9 ps of hold at FF where
-R18 has 4.1. Run again on R19's databases without `--record`, both sign-offs passed with
-`record` finding every figure as `runs/signoff.csv` has it (`quitman` 29 passed, `quitman-vt`
-30). Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run R13 (run
-record Release 1.0), and the integration notes give its figures. R19's layout is signed off but
-not released: `signoff run --release` was not run on it, and no tag names it.
+**Status: signed off from a clean checkout (run R21).** Run R21 ran `make signoff` in a clean
+clone of f5b30e6, with the locked limits beside it; its `make` was stopped once during detailed
+routing while the router's own process went on, and was started again from the ECO stage (run
+record R20 to R22). It gave SIGNOFF PASS for the closed database (`quitman`, 28 passed) and for
+the database after the Vt recovery (`quitman-vt`, 29 passed), with `lock` passing, and the scan
+shift simulation, the four-state reset check, the target check and the Vt report passed. Run R22,
+a second clean clone of f5b30e6 run without a stop, built another tree and also gave SIGNOFF PASS
+for `quitman` (28 passed). Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run
+R13 (run record Release 1.0), and the integration notes give its figures. R21's layout is signed
+off but not released: `signoff run --release` was not run on it, and no tag names it.
 
 The clock tree step does not repeat exactly at 8 threads, so every full run builds its own
-layout from the tree on. R14 to R19 passed, run R12 missed hold by 1.8 ps at FF, and R16 and
-R18 passed with 3.3 and 4.1 ps of hold at FF.
+layout from the tree on. Built from a clean checkout of 2c1bcc7 on two other machines, the layout
+failed sign-off's `clocks` check (port registers 51.4 ps from the mean clock arrival at SS, one
+clock pin at 62.97 ps of slew at TT); run R20, the same commit here, passed it with 38.1 and 47.9
+ps. Since f5b30e6 the ECO stage repairs the clock leaves toward tighter targets of its own before
+each round (see Building and testing). R14 to R22 passed the sign-off command, run R12 missed hold
+by 1.8 ps at FF, and R16 and R18 passed with 3.3 and 4.1 ps of hold at FF.
 
 ## RTL freeze
 
@@ -51,32 +54,32 @@ the plan, which stays at 73,282.
 
 ## Targets and results
 
-Figures are from run R19 (clean checkout of 6f715dd, RTL of 6f715dd, Vt recovery of 747fcbe).
+Figures are from run R21 (clean checkout of f5b30e6, RTL of 6f715dd, Vt recovery of 747fcbe).
 Timing is extracted, with 5% OCV and the SRAMs' typical-only views taken 10% each way, so paths
 through the SRAMs are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +59.3 ps at SS, +195 ps at TT, +270 ps at FF |
-| Hold | met at every corner | +17.9 ps at SS, +22.1 ps at TT, +9.9 ps at FF |
-| Port registers | within 50 ps of the mean clock arrival | 24.4 ps at worst (24.4 at SS, 22.6 at TT, 21.5 at FF); mean arrival 486 ps at SS |
-| Clock slew | 60 ps at TT | 49.9 ps |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | +64.3 ps at SS, +199 ps at TT, +275 ps at FF |
+| Hold | met at every corner | +18.6 ps at SS, +22.2 ps at TT, +9.9 ps at FF |
+| Port registers | within 50 ps of the mean clock arrival | 24.1 ps at worst (24.1 at SS, 22.3 at TT, 21.1 at FF); mean arrival 486 ps at SS |
+| Clock slew | 60 ps at TT | 53.9 ps |
 | Sample bus latency | exactly 2 cycles | 2 (bench) |
 | Observation samples consumed | 1,000 per 1,000 cycles | 1,000 (bench) |
 | LMS loop | at most 5 cycles | 5 (bench) |
-| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 72,324 after synthesis (0.987 times), 75,793 in the final layout (1.034 times), both within their bars |
+| Cells | about 50,000 (estimate), corrected to 73,282 at RTL freeze | 72,324 after synthesis (0.987 times), 75,792 in the final layout (1.034 times), both within their bars |
 | Starting utilization | 52% | 51.80% |
 | Outline | 1.6:1, long side east-west | 200.880 x 125.550 um, 1.600:1 (die 25,220 um2, goal at most 25,221) |
 | Pin sides | bus west and east, observation north, register port south | as specified |
 | Routing | M1 to M7 for signals, M8 and M9 for power | routed with no violation; DRC and LVS pass |
 | Scan | full scan, eight chains | 8 chains of 1,174 to 1,175 flops; shift simulation of the final netlist: no mismatch |
-| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 67.5%, LVT 8.6%, SLVT 23.9% of 75,793 cells, 188.2 uW of cell leakage at TT; after the Vt recovery: RVT 94.6%, LVT 5.3%, SLVT 0.1%, 13.3 uW, with 45.2 ps of setup at SS |
-| Static IR drop | within 3% per rail | 1.38% on VDD, 1.21% on VSS |
-| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit: worst slew 283.1 ps at SS closed, 286.9 ps after the Vt recovery (limit 320); every switching port buffered |
+| Vt mix | SLVT at most 28%, RVT at least 30% | closed: RVT 67.5%, LVT 8.6%, SLVT 23.9% of 75,792 cells, 188.2 uW of cell leakage at TT; after the Vt recovery: RVT 94.7%, LVT 5.2%, SLVT 0.1%, 13.2 uW, with 49.5 ps of setup at SS |
+| Static IR drop | within 3% per rail | 1.38% on VDD, 1.20% on VSS |
+| Electrical | Liberty's limits, a buffer at each switching port | no pin over a limit: worst slew 278.8 ps at SS closed, 286.7 ps after the Vt recovery (limit 320); every switching port buffered |
 | Power | (estimate) | 85.8 mW at TT in the workload, the SRAMs' part from their typical-only models; 84.8 mW after the Vt recovery |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 16 of 20 |
-| Leakage after the Vt recovery | below the closed database's 1.361 mW (goal at most 1.345) | 1.175 mW (quitman-vt) |
-| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 passed in `make signoff`, `lock` passing; 29 with `record` when run again); quitman-vt: SIGNOFF PASS (29; 30 when run again) |
+| Leakage after the Vt recovery | below the closed database's 1.361 mW (goal at most 1.345) | 1.174 mW (quitman-vt) |
+| Sign-off | SIGNOFF PASS | quitman: SIGNOFF PASS (28 passed in `make signoff`, `lock` passing); quitman-vt: SIGNOFF PASS (29) |
 
 The cell count is 47% over the estimate of 50,000, so the plan's size is corrected to the flow's
 synthesis at RTL freeze, with a band for synthesis and one for the final layout (Quitman-SME
@@ -124,7 +127,9 @@ to repair), the sign-off command about 46 minutes, the Vt recovery 20 and its si
 In runs R18 and R19, side by side, the flow took 1 hour 36 minutes to GDS (detailed routing about
 36 minutes, the ECO stage about 35 with one round of repair), the sign-off command about 17
 minutes, the Vt recovery 11 and its sign-off 22, the hand-off 9, and `make signoff` 2 hours 38
-minutes in all.
+minutes in all. In run R22, beside R21 and a trial, the flow took 1 hour 48 minutes to GDS (the
+ECO stage 36 minutes with one round of repair; each pass of its clock repair about 1 to 2
+minutes) and the sign-off command 20 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make finish` (routed, ECO stage, filled and streamed), `make handoff` (GDS, LEF,
@@ -145,6 +150,22 @@ routing guides, then extracts and times the new routing and repairs once more if
 rounds at most. Run record R14 and R15 has the trial of the stage on run R12's database and what
 each form of it did.
 
+Before each round the ECO stage also repairs the clock tree toward sign-off's `clocks` limits,
+since the tree is balanced on placement estimates and its routed arrivals differ from them (on
+run R20's routed database the stage 1 leaves came 28 to 35 ps later against the mean clock
+arrival at SS than the tree step had estimated). It writes the database and times it at SS, TT
+and FF, each in an openroad session of its own on the stage's extracted parasitics
+(`flow/clock_check.tcl`). A clock leaf whose net has a register on a port path more than 30 ps
+after the mean clock arrival at any corner gets a faster flavour of its driver (RVT to LVT to
+SLVT, then the buffer above it), one with such a register more than 30 ps before the mean a slower
+flavour where there is one (an RVT driver has none, and is only reported), and both keep every
+wire; this repeats up to three times. A leaf with a clock pin over
+54 ps of slew at TT gets the next larger buffer in the round's repairs, which route the block
+again, or in the last round a faster flavour. These targets are the stage's own, inside sign-off's
+50 ps and 60 ps; sign-off judges the result. On run R20's final routing the script's figures
+equalled those of sign-off's `clocks` check (38.09 ps of port skew at SS, 33.90 at TT, 47.89 ps
+of slew at TT, mean arrival 488.35 ps at SS).
+
 Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with
 read_slang, Verilator 5, Icarus Verilog, KLayout and its Python module (`$PYTHON_EXE`) and
@@ -162,12 +183,14 @@ Python 3.
 | `scripts/check_reset_cones` | no asynchronously asserted reset view reaches, through logic alone, a register, clock gate enable or SRAM input that it does not force (three-valued evaluation of the RTL's gate netlist with the reset at 1) | `tests/cases/reset_cones_bad` |
 | `scripts/check_targets` | starting and final utilization, outline, pin sides, cell count against the synthesis at RTL freeze (73,282), Vt mix, leakage at TT | `tests/cases/targets_bad` |
 
-Skew and insertion delay at the port registers are measured by the sign-off command's `clocks`
-check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the project repeats them.
+Skew and insertion delay at the port registers and the clock-pin slew are judged by the sign-off
+command's `clocks` check (figures `port_skew_ns`, `clock_latency_ns` and `clock_slew_ps`). The
+ECO stage measures the port registers' offsets and the clock-pin slew only to steer its clock
+repair; it passes or fails nothing, and no script of the project judges them.
 
 ## Known weaknesses
 
-- Four control mutants of the sign-off draw survive the bench in run R19 (16 of 20 caught, bar
+- Four control mutants of the sign-off draw survive the bench in run R21 (16 of 20 caught, bar
   14; all 30 of the general draw are caught). Three cannot change what the ports show, and the fourth
   changes only clock activity inside the block:
   - `rtl/corr_acc.sv:227`, the enable of the partial-counter clock gate stuck at 1: while the
@@ -182,7 +205,7 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
     it has seen the old request withdrawn, so an answer seen while a request waits always
     carries that request's tag. Only a scan-mode reset pulse over a cfg_clk edge but no core_clk
     edge, which the specification forbids, would show it.
-  - `rtl/reg_file.sv:220`, the profile request stuck at 1 in its completion: a profile answer
+  - `rtl/reg_file.sv:223`, the profile request stuck at 1 in its completion: a profile answer
     arrives without its request only when a configuration reset cancels a read already issued
     to the profile RAM. The extra response reaches the port within four core cycles of the
     cancel, when the same cancel has already cleared the port's core side, and no new request is
@@ -200,14 +223,28 @@ check (figures `port_skew_ns` and `clock_latency_ns`), so no script of the proje
     survived earlier draws, is now set aside by the command (not proved) as a change seen only
     at a RAM's pins or in reads that no output uses.
 - The layout is not reproducible run to run: the clock tree step gave 2,089, 2,208, 2,128,
-  1,896, 1,955, 2,080, 2,142, 1,775 and 1,973 hold buffers in runs R10, R11, R12, R14, R15, R16,
-  R17, R18 and R19. R16 and R17 were clones of one commit, as were R18 and R19, and each pair
-  built two different trees from the same inputs. Each clean-checkout `make signoff` builds its own layout: R14's to
-  R19's passed, R12's missed hold by 1.8 ps at FF, R16's passed with hold +3.3 ps at FF and its
-  port registers 45.9 ps from the mean (bar 50), and R18's with hold +4.1 ps at FF. The ECO
-  stage starts a repair only below 3 ps and repairs every endpoint below 10 ps, but R18's
-  round, which found hold at +0.5 ps, ended at +4.1 ps once routed again, so a layout can reach
-  GDS with a few picoseconds of margin.
+  1,896, 1,955, 2,080, 2,142, 1,775, 1,973, 1,607, 1,973 and 1,996 hold buffers in runs R10,
+  R11, R12, R14, R15, R16, R17, R18, R19, R20, R21 and R22. R16 and R17 were clones of one
+  commit, as were R18 and R19, R20 (2c1bcc7) had the same design files, and R21 and R22 were
+  clones of f5b30e6; R21 built R19's tree, the others differed. Each clean-checkout `make
+  signoff` builds its own layout: R14's to R22's passed the sign-off command, R12's missed hold
+  by 1.8 ps at FF, R16's passed with hold +3.3 ps at FF and its port registers 45.9 ps from the
+  mean (bar 50), and R18's with hold +4.1 ps at FF. Built from a clean checkout of 2c1bcc7 on two
+  other machines, the layout failed the `clocks` check (port registers 51.4 ps from the mean at
+  SS, 30 of 558 over; one clock pin at 62.97 ps of slew at TT), a tree that was not reproduced
+  here (run record R20 to R22). The ECO stage starts a repair only below 3 ps and repairs every
+  endpoint below 10 ps, but R18's round, which found hold at +0.5 ps, ended at +4.1 ps once
+  routed again, so a layout can reach GDS with a few picoseconds of margin.
+- The ECO stage's clock repair has acted in R22 (ten leaf drivers RVT to LVT, port registers
+  from +32.5 to +29.6 ps at SS before routing again) and in a trial on R20's routed database; it
+  changed nothing in R21. Its upsizing of a leaf driver for clock-pin slew ran in a trial on
+  R20's routed database only as far as the detailed routing of the block, so the slew that a
+  larger buffer leaves has not been measured, and in the last round, which does not route, a
+  faster flavour took only 3.6 ps off a 48.1 ps pin in the trial. A leaf with port registers
+  more than 30 ps early and an RVT driver is only reported, since it has no slower flavour. The
+  repair times the port registers against the mean at every corner but leaves hold to the
+  round's repairs: a change in the last round is not followed by hold repair, and sign-off
+  alone judges it.
 - The stages before the ECO stage time the input and output paths from the reference register
   that the clock tree step chose when it read the constraints, on placement estimates; global
   routing reads the constraints that step wrote. On run R12's routed database the ECO stage,
