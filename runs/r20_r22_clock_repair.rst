@@ -190,6 +190,12 @@ R21 is the recorded sign-off: its ``make signoff`` ran every step, and ``runs/si
 holds the figures that its two ``--record`` runs wrote. R21's clock repair changed nothing,
 and R22 is the run in which it acted.
 
+R22's ``make signoff`` also ran every step and ended with ``8 passed, 0 failed`` at 20:09, 2
+hours 45 minutes after its start: ``SIGNOFF PASS quitman-vt: 29 passed`` (setup +36.8 ps at SS,
+hold +11.7 ps, leakage 1.175 mW, 85.04 mW in the workload; 24,054 cells changed flavour), and the
+hand-off views read back with ``core_clk`` insertion 255.8 to 475.5 ps at SS and 142.2 to 277.9
+ps at FF and the netlist linked with 76,219 instances.
+
 Own steps of R21
 ----------------
 
@@ -224,5 +230,3 @@ Not checked
 - The other machines' databases: whether the clock repair would have brought their port
   registers (51.4 ps) and their clock pin (62.97 ps) inside the limits was not tried.
 - R20's Vt recovery, its second sign-off and its hand-off did not run.
-- R22's steps after the sign-off command: the scan shift simulation, the four-state reset check
-  and the target check passed; its Vt recovery, second sign-off and hand-off are not recorded here.

@@ -229,7 +229,7 @@ given only where the run reached the stage that measures them.
      - ECO stage's clock repair, changing nothing; make stopped once in detailed routing and started again; the recorded sign-off (record R20 to R22)
    * - R22
      - f5b30e6
-     - GDS, SIGNOFF PASS (quitman)
+     - GDS, SIGNOFF PASS, every own step passing
      - +36.8
      - 0
      - +8.9 at FF

@@ -22,8 +22,8 @@ routing while the router's own process went on, and was started again from the E
 record R20 to R22). It gave SIGNOFF PASS for the closed database (`quitman`, 28 passed) and for
 the database after the Vt recovery (`quitman-vt`, 29 passed), with `lock` passing, and the scan
 shift simulation, the four-state reset check, the target check and the Vt report passed. Run R22,
-a second clean clone of f5b30e6 run without a stop, built another tree and also gave SIGNOFF PASS
-for `quitman` (28 passed). Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run
+a second clean clone of f5b30e6 run without a stop, built another tree, in which the ECO stage's
+clock repair acted, and passed the same way (`quitman` 28, `quitman-vt` 29, every own step). Release 1.0 (tag `v1.0`) remains run R10's layout, signed off in run
 R13 (run record Release 1.0), and the integration notes give its figures. R21's layout is signed
 off but not released: `signoff run --release` was not run on it, and no tag names it.
 
