@@ -45,10 +45,10 @@ Cause
 
 Nothing in the flow after the clock tree step measured the port registers' offset from the mean
 clock arrival or the clock-pin slew at TT. The tree step balances on placement estimates, with
-clock wires at M5's resistance. The project's script ``flow/clock_check.tcl``, run on R20's tree
-database with those estimates and on its routed database with extracted parasitics, gives the
-stage 1 leaves (bus band at the west edge) 28 to 35 ps later against the mean clock arrival at SS
-once routed (leaves 68 to 76 from +3.5 to +8.4 ps to +32.5 to +36.0 ps, leaves 14 to 22 from -13.9
+clock wires at M5's resistance. R20's tree database was timed at SS on those estimates by a
+scratch script (late arrivals, not kept), and its routed database by ``flow/clock_check.tcl`` on
+extracted parasitics (midpoint arrivals). Against the mean clock arrival at SS the stage 1 leaves
+(bus band at the west edge) came 28 to 35 ps later once routed (leaves 68 to 76 from +3.5 to +8.4 ps to +32.5 to +36.0 ps, leaves 14 to 22 from -13.9
 to -9.8 ps to +19.0 to +25.5 ps), while the stage 2 leaves at the east edge moved by 2 to 5 ps.
 So the tree step's own balance does not foresee where the port registers end up, and a tree that
 comes out 15 ps later on the west side than R20's reaches the 50 ps bar. Why the routed west
@@ -73,12 +73,15 @@ On R20's final routing the script gave the figures of sign-off's ``clocks`` chec
 core_clk and 66 cfg_clk port registers, and 47.89 ps of slew at TT on ``window_count[18]`` (sign-off:
 488.35, 38.086, 33.902, 558 and 66, 47.895).
 
-Trials on R20's routed database (before its ECO round), in a session that ran only the repair:
+Trials on R20's routed database (before its ECO round), in a scratch session (not kept) that
+loaded it as the ECO stage does and ran only the repair:
 
 - At the targets above, pass 1 gave nine stage 1 leaf drivers (``BUFx8``) LVT for RVT, and the
   worst port register went from +36.3 to +26.2 ps at SS; the swapped leaves moved by about 16 ps.
-- With the slew target lowered to 44 ps for the trial, LVT took the worst pin from 48.1 to 44.5
-  ps at TT, and in the second pass SLVT left the worst pin of the block at 43.4 ps.
+- With the slew target lowered to 44 ps, in an earlier form of the repair that gave slew pins
+  faster flavours only, LVT took the worst pin from 48.1 to 44.5 ps at TT, and in the second pass
+  SLVT left the worst pin of the block at 43.4 ps. This is why f5b30e6 upsizes instead where the
+  stage can still route.
 - With the slew target lowered to 46 ps, the ECO stage itself (``make do-5_3_fillcell`` on a copy of
   R20's build folder, 4 threads) gave two leaf drivers ``BUFx12`` for ``BUFx8`` in round 1,
   legalized, routed them globally and began the detailed routing of the block (FLW-0366). The run
